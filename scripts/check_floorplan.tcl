@@ -104,7 +104,7 @@ foreach inst $cells {
   }
 }
 set share [expr {[llength $cells] ? double($slvt) / [llength $cells] : 0.0}]
-result "slvt share" [expr {$share <= 0.25}] [format "%d of %d cells, %.1f%%" $slvt [llength $cells] [expr {100 * $share}]]
+result "slvt share" [expr {[llength $cells] > 0 && $share <= 0.25}] [format "%d of %d cells, %.1f%%" $slvt [llength $cells] [expr {100 * $share}]]
 
 # Macros: cache pairs face their channel, vertex stores face east, none in the band
 set rams {}

@@ -34,9 +34,13 @@ echo "xcheck: cell models for: $(echo $cells | tr '\n' ' ')"
 
 # Compile and run
 echo "xcheck: compiling with iverilog -g2012"
-iverilog -g2012 -o "$out/xcheck.vvp" -s tcd_xcheck_tb "$out/cells.v" $files tests/xcheck/tcd_xcheck_tb.sv \
+timeout 300 iverilog -g2012 -o "$out/xcheck.vvp" -s tcd_xcheck_tb "$out/cells.v" $files tests/xcheck/tcd_xcheck_tb.sv \
   > "$out/compile.log" 2>&1 || { grep -v "sorry: constant selects" "$out/compile.log" | head -20; fail "compile failed"; }
-vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1
+echo "xcheck: running${XCHECK_PLUSARGS:+ with $XCHECK_PLUSARGS}"
+timeout 300 vvp -n "$out/xcheck.vvp" ${XCHECK_PLUSARGS:-} > "$out/run.log" 2>&1
+status=$?
 cat "$out/run.log"
+[ $status -eq 124 ] && fail "simulation timed out"
+[ $status -eq 0 ] || fail "simulation stopped with status $status"
 [ "$(grep -v '^$' "$out/run.log" | grep -v 'finish called' | tail -1)" = "XCHECK PASS" ] || fail "see $out/run.log"
 exit 0

@@ -46,9 +46,12 @@ module tcd_xcheck_tb;
   logic [1:0]   s_axi_rresp;
 
   int  edges = 0;
+  int  axi_edges = 0;
   int  checked = 0;
   int  errors = 0;
-  bit  checking = 1'b0;
+  int  reset_cycles = 16;
+  bit  core_checking = 1'b0;
+  bit  axi_checking = 1'b0;
   int  lines_asked = 0;
   int  lines_sent = 0;
   int  beats = 0;
@@ -142,7 +145,7 @@ module tcd_xcheck_tb;
 
   always @(posedge clk) begin
     edges++;
-    if (checking) begin
+    if (core_checking) begin
       checked++;
       check("req_ready", {31'b0, req_ready}, 1);
       check("l1_req_valid", {31'b0, l1_req_valid}, 1);
@@ -153,11 +156,6 @@ module tcd_xcheck_tb;
       check("tst1_valid", {31'b0, tst1_valid}, 1);
       check("tst1_last", {31'b0, tst1_last}, 1);
       check("tst1_error", {31'b0, tst1_error}, 1);
-      check("s_axi_awready", {31'b0, s_axi_awready}, 1);
-      check("s_axi_wready", {31'b0, s_axi_wready}, 1);
-      check("s_axi_bvalid", {31'b0, s_axi_bvalid}, 1);
-      check("s_axi_arready", {31'b0, s_axi_arready}, 1);
-      check("s_axi_rvalid", {31'b0, s_axi_rvalid}, 1);
       check("scan_out", scan_out, 32);
       if (l1_req_valid === 1'b1)
         lines_asked++;
@@ -166,6 +164,63 @@ module tcd_xcheck_tb;
       if (s_axi_rvalid === 1'b1)
         reads++;
     end
+  end
+
+  always @(posedge aclk) begin
+    axi_edges++;
+    if (axi_checking) begin
+      check("s_axi_awready", {31'b0, s_axi_awready}, 1);
+      check("s_axi_wready", {31'b0, s_axi_wready}, 1);
+      check("s_axi_bvalid", {31'b0, s_axi_bvalid}, 1);
+      check("s_axi_arready", {31'b0, s_axi_arready}, 1);
+      check("s_axi_rvalid", {31'b0, s_axi_rvalid}, 1);
+    end
+  end
+
+  // Start every gate enable register at 0, as after power-up, and let the
+  // reset open the gates. Hold the 0 over the first clk edge, because there
+  // the reset registers are still unknown, and an unknown enable would let
+  // the simulator clock the gated registers anyway.
+  initial begin
+    force dut.u_cluster_cache.cache_clock_enable = 1'b0;
+    force dut.u_cluster_cache.lane_clock_enable = '0;
+    @(posedge clk);
+    @(negedge clk);
+    release dut.u_cluster_cache.cache_clock_enable;
+    release dut.u_cluster_cache.lane_clock_enable;
+    if (dut.u_cluster_cache.cache_clock_enable !== 1'b0 || dut.u_cluster_cache.lane_clock_enable !== '0) begin
+      errors++;
+      $display("xcheck: the gate enable registers did not take the forced 0");
+    end
+    $display("xcheck: gate enable registers forced to 0 until %0.3f ns, after the first clk edge", $realtime);
+  end
+
+  // Hold the core reset for its minimum length in clk cycles
+  initial begin
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    if (reset_cycles > 0) begin
+      repeat (reset_cycles) @(posedge clk);
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    $display("xcheck: rst_n released after %0d clk edges", edges);
+    @(posedge clk);
+    #0.2;
+    core_checking = 1'b1;
+  end
+
+  // Hold the AXI reset for its minimum length in aclk cycles
+  initial begin
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    if (reset_cycles > 0) begin
+      repeat (reset_cycles) @(posedge aclk);
+      @(negedge clk);
+    end
+    s_axi_aresetn = 1'b1;
+    $display("xcheck: s_axi_aresetn released after %0d aclk edges", axi_edges);
+    @(posedge aclk);
+    #0.2;
+    axi_checking = 1'b1;
   end
 
   // Return zero lines, in order, for every line request
@@ -179,14 +234,9 @@ module tcd_xcheck_tb;
   end
 
   initial begin
-    $display("xcheck: both resets low for 20 cycles of their clocks, every input known");
-    repeat (40) @(posedge clk);
-    #0.2;
-    checking = 1'b1;
-    $display("xcheck: checking control outputs from edge %0d", edges);
-    @(negedge clk);
-    rst_n = 1'b1;
-    s_axi_aresetn = 1'b1;
+    $display("xcheck: every register unknown, both resets low from the start, every input known");
+    wait (core_checking && axi_checking);
+    $display("xcheck: checking every control output from clk edge %0d", edges);
     repeat (200) @(posedge clk);
     $display("xcheck: idle for 200 cycles after reset, %0d errors", errors);
 
@@ -209,7 +259,7 @@ module tcd_xcheck_tb;
     s_axi_arvalid = 1'b0;
     repeat (400) @(posedge clk);
     $display("xcheck: one request and one register read done, %0d beats, %0d read responses", beats, reads);
-    $display("xcheck: %0d edges checked, %0d unknown control bits", checked, errors);
+    $display("xcheck: %0d clk edges checked, %0d unknown control bits", checked, errors);
     if (errors == 0 && beats > 0 && reads > 0)
       $display("XCHECK PASS");
     else
