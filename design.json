@@ -80,7 +80,9 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_length +verilator+rand+reset+2",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=review_cases",
+      "+test=cache_order"
     ]
   },
   "spec": "doc/specification.rst",

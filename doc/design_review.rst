@@ -166,3 +166,76 @@ named by their ``+test`` argument.
        ``LANES = 1``, so ``LANES`` is 1.
      - Runs ``first_synthesis`` and ``lanes``, and the first placement with
        repair (placed count).
+
+Second review
+-------------
+
+A second reading of the plan gave five more cases. Each was turned into a
+directed part of ``+test=review_cases`` (``+part=`` selects one) and run on
+the design as it stood. Only the invalidate case failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - Cluster A's fill is still arriving when A ends early (an L1 error on
+       line 0, a bad header or a short cluster) and its pins drop. If the
+       slot were then free, the next miss B would take it, and A's late
+       lines would land in B's slot.
+     - High
+     - None needed. A slot is a victim, invalid or not, only when no
+       reservation or pin holds it and all 16 of its lines have arrived.
+     - ``+test=review_cases +part=fill`` (each early end, with the L1
+       holding A's remaining lines while two misses need a victim).
+   * - DR-16
+     - Software rewrites cluster C in memory and writes the invalidate
+       command while a lane decodes C. The command skipped slots in use, so
+       a request for C made after it hit the old copy.
+     - High
+     - The invalidate clears the valid bit of every slot at once, filling,
+       reserved and pinned ones included. A slot in use keeps its data for
+       the clusters that hold it and is freed only when its fill,
+       reservations and pins have ended. *Interface*, section *Where
+       requests meet*, gives the edge from which requests miss.
+     - ``+test=review_cases +part=invalidate`` (filled and filling slots,
+       the running cluster against the old image, later requests against
+       the new one) and ``+test=registers``. Failed before the fix.
+   * - DR-17
+     - The aligner starts cluster N+2 early and writes its vertices into
+       the vertex-store half that N's last triangles still read.
+     - High
+     - None needed. The aligner extracts for N+2 only after N's entry is
+       released at N's last code, and its first write lands three cycles
+       after that code's store read.
+     - ``+test=review_cases +part=handover`` (full-size clusters whose last
+       triangles reuse vertices 0 and 1, back to back and under tester
+       backpressure).
+   * - DR-18
+     - A lane finishes its only cluster while the tester holds
+       ``tst0_ready`` low. If the lane clock stopped with beats in the
+       output FIFO, the tester would take the head beat again in every
+       cycle.
+     - High
+     - None needed. The lane stays busy while the output FIFO holds a
+       credit, so its gate stays open until two edges after the last beat
+       is taken.
+     - ``+test=review_cases +part=output`` (ready held low for 3,000 cycles,
+       then taken at once or in single pulses; exact beat count and
+       sequence).
+   * - DR-19
+     - A header with 3 vertices and 124 triangles and no reused vertex
+       passes every header check. The second triangle takes vertex 3 from
+       the sequential counter, and stale store contents would go out as
+       good triangles.
+     - High
+     - None needed. A new vertex at or past ``vertex_count`` is a bad index
+       (*Cluster format*, section *Errors*), so the cluster ends with one
+       error beat after its first triangle.
+     - ``+test=review_cases +part=counter`` and the model's own check of
+       the case (``model/check_model.py``).

@@ -51,6 +51,10 @@ requests, while no slot is free to be a victim, and while the core is in
 reset. It is driven from registers and does not depend on the request
 offered. Because up to three accepted requests may still be in lookup,
 ``req_ready`` falls while fewer slots are free than those lookups could need.
+With one lane, as built, neither slot condition arises at the ports: the queue holds
+at most 8 reservations, the lane at most 2 pinned slots and the fill engine
+at most one more slot still filling, so at least 5 of the 16 slots stay
+free.
 
 L1 request and response (west)
 ------------------------------
@@ -175,8 +179,12 @@ A write of 1 to a ``COMMAND`` bit makes one pulse of one ``clk`` cycle, within
 4 ``clk`` cycles of the write's handshake. A pulse that arrives while the
 core is in reset has no effect. A ``COMMAND`` write takes effect only if
 neither reset is sampled low at the edge of its handshake, and its pulse acts
-at the second ``clk`` edge after the handshake. Invalidate clears every slot that
-is neither reserved, pinned nor filling.
+at the second ``clk`` edge after the handshake. An invalidate ends every later
+hit on every slot that holds a cluster, filling, reserved and pinned slots
+included. A slot that is still in use keeps its data for the clusters that
+already hold it, and it is freed only when its fill, reservations and pins
+have all ended. After an invalidate, ``STATUS`` valid slots counts only slots
+allocated since.
 
 Where requests meet
 -------------------
@@ -203,9 +211,14 @@ An L1 error                                     The slot's error bit is set and 
                                                 beat. The slot is invalidated when its last pin and reservation
                                                 drop, so a later request fetches it again. A request that finds
                                                 the slot before that is a hit and also ends with an error beat.
-Invalidate against a lookup                     A lookup takes its slot two cycles after its handshake. An
-                                                invalidate in that cycle leaves the slot valid and reserved;
-                                                an earlier one can make the request miss.
+Invalidate against a request                    A request accepted at or before the ``clk`` edge of the
+                                                ``COMMAND`` write's handshake hits a resident cluster and
+                                                decodes from the old copy. A request accepted at any later
+                                                edge misses on every
+                                                slot allocated before the invalidate and fetches its cluster
+                                                again, or shares the fill of a request that missed before it.
+Invalidate against a slot in use                The running clusters finish from the old copy. The slot is no
+                                                victim until its fill, reservations and pins have ended.
 Lines in flight across a core reset             They are dropped as unexpected responses and counted in
                                                 ``L1_DROPPED``. One whose address equals the line expected
                                                 next is taken as that line, and its data is the same.

@@ -100,8 +100,12 @@ reservation becomes two pins, one for the aligner and one for the topology
 decoder of the lane, and each ``release_valid`` pulse drops one. A slot with
 any reservation, pin or fill in progress is never a victim. Reserved plus
 pinned slots never exceed 8 + 2 x ``LANES``, because a lane keeps pins on at
-most two clusters. A slot invalidated because of an L1 error is not reused
-until its fill completes. ``STATUS`` counts requests still in lookup among the
+most two clusters. A slot invalidated because of an L1 error or by the
+invalidate command is not reused until its fill completes and its last
+reservation and pin drop. The invalidate command clears the valid bit of
+every slot at its pulse, except a slot that the taking stage allocates in
+the same cycle, and a lookup that compares in that cycle does not follow a
+hit of the request ahead of it. ``STATUS`` counts requests still in lookup among the
 queued requests, and slots whose fill is in progress among the valid slots.
 
 Lane to top
@@ -124,3 +128,47 @@ bits, signed), the offset (20 bits, unsigned) and the scale (8 bits, signed),
 and its outputs are the FP32 result and a range-error flag, ``DEQ_LATENCY``
 edges of the lane clock later. It has no stall: every stage register loads on every
 edge of the lane clock. A lane holds nine of them.
+
+===== =======================================================================
+Stage Work before the stage register
+===== =======================================================================
+1     33-bit sum of anchor and offset
+2     Magnitude (ones' complement of a negative sum), normalization by 16, 8
+      and 4 bits
+3     Normalization by 2 and 1 bits, sticky bit, rounding decision, exponent
+      before rounding
+4     Rounding increment, final exponent, range check, result select
+===== =======================================================================
+
+Stage 1 holds only the adder because the offset comes straight from a
+vertex-store macro, whose read data arrives late in the cycle.
+
+Topology decoder
+----------------
+
+The fetcher reads each window word from the two-line buffer into the prefetch
+register a cycle before the window takes it. The word select is a one-hot
+register that rotates with the fetch address, and a flag registered with the
+address tells whether stream words remain. No address decode or compare
+therefore lies in front of the prefetch register. The line buffer, its states
+and its line numbers are plain registers, so that every flop of the decoder
+keeps a register name after synthesis.
+
+Output FIFO
+-----------
+
+``tcd_output_fifo`` consists of a head register, which drives the tester port,
+and storage entries addressed by a read and a write pointer, one entry fewer
+than the FIFO depth. A beat that arrives while the storage is empty and the
+head is free or being taken goes straight to the head register. Otherwise it
+is written at the write pointer, and the head register loads the oldest stored
+beat when the head is taken (``tst_valid`` and ``tst_ready`` both 1).
+``tst_ready`` arrives late in the cycle, so it only enables the head register
+and moves the pointers and counts. The storage entry at the write pointer is
+written for every arriving beat, also one that goes to the head, in which case
+the entry is not counted. The storage is a packed array, so synthesis keeps a
+register name on every flop.
+
+The decoder takes a credit (``credit_take``) for each triangle that it issues,
+and a credit returns when its beat leaves the port. ``credit_ready`` is 1 while
+fewer credits than the depth are taken, so the FIFO never overflows.

@@ -135,6 +135,15 @@ def check_rejects():
     expect("bad index: last flags", [beat[4] for beat in result.beats], [0, 0, 0, 1])
     expect("bad index: must lines", result.must_lines, 0x0007)
 
+    # three vertices and codes without reuse: code 1 takes vertex 3 from the counter
+    codes = [(0, 0, 0)] + [(1 + k % 3, 0, 0) for k in range(123)]
+    image = hand_cluster((10, -3, 0), 0, (4, 4, 4), STRIP_OFFSETS[:3], codes, 300)
+    result = model.decode_cluster(image)
+    expect("counter past 3 vertices: error kind", result.error, model.ERROR_BAD_INDEX)
+    expect("counter past 3 vertices: triangles", result.triangles, [(0, 1, 2)])
+    expect("counter past 3 vertices: error beat", result.beats[-1], (0, 0, 0, 1, 1, 1))
+    expect("counter past 3 vertices: beats", len(result.beats), 2)
+
     # stream one bit short of the last code
     image = hand_cluster((10, -3, 0), 0, (4, 4, 4), STRIP_OFFSETS, STRIP_CODES, 600, stream_bits=35)
     result = model.decode_cluster(image)

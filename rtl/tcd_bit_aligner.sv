@@ -93,6 +93,7 @@ module tcd_bit_aligner (
   logic [4:0]   width_z;
   logic [6:0]   vertex_count;
   logic [5:0]   vertex_size;
+  logic [12:0]  vertex_bits;
   logic [3:0]   last_line;
 
   // extraction position
@@ -160,10 +161,10 @@ module tcd_bit_aligner (
                      & (stream_end <= 14'(SLOT_SIZE_BITS));
 
   // Size the vertex block
-  logic [12:0] vertex_bits;
+  logic [5:0]  header_size;
   logic [3:0]  vertex_last_line;
 
-  assign vertex_bits = 13'(vertex_count * vertex_size);
+  assign header_size = 6'(header.width_x + header.width_y + header.width_z);
   assign vertex_last_line = 4'((vertex_bits + 13'(HEADER_BITS - 1)) >> 9);
 
   // Line requests and arrivals
@@ -210,8 +211,13 @@ module tcd_bit_aligner (
 
   assign rd_slot = slot;
 
+  // Load the window entry of the next line in every cycle in which a read is
+  // outstanding, so that the late broadcast valid drives no data enable. The
+  // line arrives last, and until then the entry holds a line that lies
+  // before the current vertex, because a line is requested at most one past
+  // the line that the vertex starts in.
   always_ff @(posedge clk) begin
-    if (arrive) begin
+    if (outstanding != 2'd0) begin
       window[line_arrived[0]] <= line_data;
     end
   end
@@ -267,7 +273,8 @@ module tcd_bit_aligner (
           width_y <= header.width_y;
           width_z <= header.width_z;
           vertex_count <= header.vertex_count;
-          vertex_size <= 6'(header.width_x + header.width_y + header.width_z);
+          vertex_size <= header_size;
+          vertex_bits <= 13'(header.vertex_count * header_size);
           if (finish_failed) begin
             state <= ALIGN_IDLE;
             align_entry <= next_index(align_entry);

@@ -93,15 +93,47 @@ module tcd_event_counters #(
     end
   end
 
-  // Count
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      counters <= '0;
-    end else begin
-      for (int c = 0; c < COUNTERS; c++) begin
-        counters[c] <= counters[c] + 32'(count_ones(event_q[c]));
+  // Count in two 16-bit halves. The carry into the upper half comes from
+  // registered flags, near_wrap[k] set when the lower half is at least
+  // 2^16 - k, so no carry runs through 32 bits and the value stays exact at
+  // every edge.
+  logic [COUNTERS-1:0][15:0] count_low;
+  logic [COUNTERS-1:0][15:0] count_high;
+  logic [COUNTERS-1:0][3:1]  near_wrap;
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic [1:0]  increment;
+    logic        carry;
+    logic        low_top;
+    logic [3:0]  low_end;
+    logic [3:1]  near_wrap_next;
+
+    assign increment = count_ones(event_q[c]);
+    assign carry = ((increment == 2'd1) & near_wrap[c][1])
+                 | ((increment == 2'd2) & near_wrap[c][2])
+                 | ((increment == 2'd3) & near_wrap[c][3]);
+
+    // Flag the lower halves that the next value leaves within 3 of wrapping
+    assign low_top = &count_low[c][15:3];
+    assign low_end = {1'b0, count_low[c][2:0]} + {2'b0, increment};
+
+    for (genvar k = 1; k <= 3; k++) begin : g_near
+      assign near_wrap_next[k] = low_top & ~low_end[3] & (low_end[2:0] >= 3'(8 - k));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        count_low[c] <= '0;
+        count_high[c] <= '0;
+        near_wrap[c] <= '0;
+      end else begin
+        count_low[c] <= count_low[c] + 16'(increment);
+        count_high[c] <= count_high[c] + 16'(carry);
+        near_wrap[c] <= near_wrap_next;
       end
     end
+
+    assign counters[c] = {count_high[c], count_low[c]};
   end
 
   // Capture status

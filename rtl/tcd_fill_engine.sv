@@ -75,16 +75,18 @@ module tcd_fill_engine
   assign request_next_ready = request_next_index != miss_write_q;
   assign request_load = !request_valid_q || (request_fire && request_line_q == 4'd15);
 
-  // Read the next miss a cycle ahead to keep the tag select off the load
+  // Read the next miss a cycle ahead to keep the list select off the load
   // path. The index moves at most once in sixteen cycles, so the early read
   // is of the index in use. A miss pushed in the same cycle is taken one
-  // cycle later.
-  logic [CLUSTER_WIDTH-1:0] request_ahead_cluster_q;
+  // cycle later. The tag is selected by the registered slot at the load,
+  // which gives the same cluster because a slot keeps its tag until its
+  // fill is complete.
+  logic [SLOT_BITS-1:0]     request_ahead_slot_q;
   logic                     request_ahead_ready_q;
   logic                     request_ahead;
 
   always_ff @(posedge clk) begin
-    request_ahead_cluster_q <= tags[miss_list_q[request_next_index[SLOT_BITS-1:0]]];
+    request_ahead_slot_q <= miss_list_q[request_next_index[SLOT_BITS-1:0]];
   end
 
   always_ff @(posedge clk) begin
@@ -115,7 +117,7 @@ module tcd_fill_engine
 
   always_ff @(posedge clk) begin
     if (request_load && request_ahead) begin
-      request_cluster_q <= request_ahead_cluster_q;
+      request_cluster_q <= tags[request_ahead_slot_q];
     end
   end
 
@@ -123,8 +125,7 @@ module tcd_fill_engine
   assign l1_req_addr = {request_cluster_q, request_line_q};
 
   // Skid buffer. Every accepted beat is stored, and the beat at the head is
-  // compared with the expected line, so the L1 inputs reach only the capture
-  // enables and no compare.
+  // compared with the expected line, so the L1 inputs reach no compare.
   logic [SKID_DEPTH-1:0]                    skid_valid_q;
   logic [SKID_DEPTH-1:0][LINE_WIDTH-1:0]    skid_data_q;
   logic [SKID_DEPTH-1:0][L1_ADDR_WIDTH-1:0] skid_addr_q;
@@ -142,9 +143,13 @@ module tcd_fill_engine
 
   assign response_accept = l1_rsp_valid && l1_rsp_ready_q;
 
+  // Load the free entry at the write pointer in every cycle in which the
+  // port is ready, so that l1_rsp_valid, which arrives late, drives no data
+  // enable. The entry counts only once its valid bit is set by an accepted
+  // beat.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < SKID_DEPTH; entry++) begin
-      if (response_accept && skid_write_q == entry[0]) begin
+      if (l1_rsp_ready_q && skid_write_q == entry[0]) begin
         skid_data_q[entry] <= l1_rsp_data;
         skid_addr_q[entry] <= l1_rsp_addr;
         skid_error_q[entry] <= l1_rsp_error;
@@ -184,13 +189,11 @@ module tcd_fill_engine
 
   // Read the next expected miss a cycle ahead, as on the request side
   logic [SLOT_BITS-1:0]     expect_ahead_slot_q;
-  logic [CLUSTER_WIDTH-1:0] expect_ahead_cluster_q;
   logic                     expect_ahead_ready_q;
   logic                     expect_ahead;
 
   always_ff @(posedge clk) begin
     expect_ahead_slot_q <= miss_list_q[expect_next_index[SLOT_BITS-1:0]];
-    expect_ahead_cluster_q <= tags[miss_list_q[expect_next_index[SLOT_BITS-1:0]]];
   end
 
   always_ff @(posedge clk) begin
@@ -222,7 +225,7 @@ module tcd_fill_engine
   always_ff @(posedge clk) begin
     if (expect_load && expect_ahead) begin
       expect_slot_q <= expect_ahead_slot_q;
-      expect_cluster_q <= expect_ahead_cluster_q;
+      expect_cluster_q <= tags[expect_ahead_slot_q];
     end
   end
 
@@ -277,9 +280,13 @@ module tcd_fill_engine
 
   // Check list and skid bounds
   // Arm the invariant checks after a reset of the minimum length, because a
-  // random start state or a shorter reset pulse leaves them unmet
+  // random start state or a shorter reset pulse leaves them unmet. The check
+  // counters take their start values from the declaration, because they must
+  // count the first reset.
+  /* verilator lint_off PROCASSINIT */
   logic [4:0] reset_cycles = '0;
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always @(posedge clk) begin
     if (rst_n) begin

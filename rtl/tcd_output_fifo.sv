@@ -33,6 +33,9 @@ module tcd_output_fifo #(
   output logic        busy
 );
 
+  // The head register holds the oldest beat and the storage the rest
+  localparam int STORE_DEPTH = DEPTH - 1;
+  localparam int POINTER_WIDTH = (STORE_DEPTH > 1) ? $clog2(STORE_DEPTH) : 1;
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
   typedef struct packed {
@@ -45,17 +48,18 @@ module tcd_output_fifo #(
     logic        error;
   } beat_t;
 
-  beat_t                  entry [DEPTH];
-  logic                   head_valid;
-  logic [COUNT_WIDTH-1:0] count;
-  logic [COUNT_WIDTH-1:0] credits_used;
-  logic                   pop;
-  beat_t                  incoming;
+  function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
+    return (pointer == POINTER_WIDTH'(STORE_DEPTH - 1)) ? '0 : pointer + POINTER_WIDTH'(1);
+  endfunction
 
-  assign tst_valid = head_valid & rst_n;
-  assign pop = tst_valid & tst_ready;
-  assign credit_ready = credits_used < COUNT_WIDTH'(DEPTH);
-  assign busy = credits_used != '0;
+  beat_t [STORE_DEPTH-1:0]  store;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   store_count;
+  logic [COUNT_WIDTH-1:0]   credits_used;
+  beat_t                    head;
+  logic                     head_valid;
+  beat_t                    incoming;
 
   assign incoming.vertex0 = write_vertex0;
   assign incoming.vertex1 = write_vertex1;
@@ -65,43 +69,75 @@ module tcd_output_fifo #(
   assign incoming.last = write_last;
   assign incoming.error = write_error;
 
-  // Count entries and credits
-  logic [COUNT_WIDTH-1:0] count_next;
+  // Decide where beats go. Only the pop depends on tst_ready, which arrives
+  // late, so it gates the head load and the pointers but no storage entry.
+  logic store_empty;
+  logic head_open;
+  logic pop;
+  logic head_take;
+  logic head_load;
+  logic bypass;
+  logic store_write;
+  logic store_read;
 
-  assign count_next = count + COUNT_WIDTH'(write_valid) - COUNT_WIDTH'(pop);
+  assign store_empty = store_count == '0;
+  assign tst_valid = head_valid & rst_n;
+  assign pop = tst_valid & tst_ready;
+  assign head_open = ~head_valid | pop;
+  assign head_take = ~store_empty | write_valid;
+  assign head_load = head_open & head_take;
+  assign bypass = head_open & store_empty;
+  assign store_write = write_valid & ~bypass;
+  assign store_read = head_open & ~store_empty;
 
+  // Count stored beats and credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      store_count <= '0;
       credits_used <= '0;
       head_valid <= 1'b0;
     end else begin
-      count <= count_next;
+      if (store_write) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (store_read) begin
+        read_pointer <= advance(read_pointer);
+      end
+      store_count <= store_count + COUNT_WIDTH'(store_write) - COUNT_WIDTH'(store_read);
       credits_used <= credits_used + COUNT_WIDTH'(credit_take) - COUNT_WIDTH'(pop);
-      head_valid <= count_next != '0;
+      head_valid <= ~head_open | head_take;
     end
   end
 
-  // Shift valid entries toward the head and write at the tail. Entries past
-  // the tail hold still, so that a steady flow loads only the head.
+  assign credit_ready = credits_used < COUNT_WIDTH'(DEPTH);
+  assign busy = credits_used != '0;
+
+  // Write the storage at the write pointer. An entry is written whenever a
+  // beat arrives, even one that goes straight to the head, which keeps the
+  // pop out of the entry enables. Such an entry is not counted and is
+  // written over by the next stored beat.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop) begin
-        if (write_valid && (COUNT_WIDTH'(i + 1) == count)) begin
-          entry[i] <= incoming;
-        end else if ((i < DEPTH - 1) && (COUNT_WIDTH'(i + 1) < count)) begin
-          entry[i] <= entry[(i + 1) % DEPTH];
-        end
-      end else if (write_valid && (COUNT_WIDTH'(i) == count)) begin
-        entry[i] <= incoming;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (write_valid && (write_pointer == POINTER_WIDTH'(i))) begin
+        store[i] <= incoming;
       end
     end
   end
 
-  // Drive the port from the head entry
-  beat_t head;
+  // Load the head from the storage, or from the input when the storage is empty
+  beat_t head_next;
 
-  assign head = entry[0];
+  assign head_next = store_empty ? incoming : store[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= head_next;
+    end
+  end
+
+  // Drive the port from the head register
   assign tst_vertex0 = head.vertex0;
   assign tst_vertex1 = head.vertex1;
   assign tst_vertex2 = head.vertex2;

@@ -79,9 +79,13 @@ module tcd_request_queue
 
   // Check queue bounds
   // Arm the invariant checks after a reset of the minimum length, because a
-  // random start state or a shorter reset pulse leaves them unmet
+  // random start state or a shorter reset pulse leaves them unmet. The check
+  // counters take their start values from the declaration, because they must
+  // count the first reset.
+  /* verilator lint_off PROCASSINIT */
   logic [4:0] reset_cycles = '0;
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always @(posedge clk) begin
     if (rst_n) begin

@@ -74,8 +74,8 @@ module tcd_slot_table
   logic                                stage_forward_q;
   logic [SLOT_BITS-1:0]                last_slot_q;
   logic [SLOTS-1:0]                    found;
-  logic [SLOT_BITS-1:0]                found_slot;
-  logic [SLOT_BITS-1:0]                victim_slot;
+  logic [SLOTS-1:0]                    last_taken;
+  logic [SLOTS-1:0]                    taken;
   logic [SLOTS-1:0]                    take;
   logic [SLOTS-1:0]                    allocate;
   logic [SLOTS-1:0]                    clear;
@@ -124,7 +124,7 @@ module tcd_slot_table
     for (int slot = 0; slot < SLOTS; slot++) begin
       hit[slot] = valid_q[slot] && tag_q[slot] == lookup_cluster && !allocate[slot];
     end
-    forward = stage_valid_q && stage_cluster_q == lookup_cluster;
+    forward = stage_valid_q && stage_cluster_q == lookup_cluster && !(invalidate && take_hit);
   end
 
   always_ff @(posedge clk) begin
@@ -148,29 +148,28 @@ module tcd_slot_table
   end
 
   // Take the slot. A hit slot invalidated since the compare counts as a miss.
+  // The slot is chosen one-hot, so that the victim of the next lookup does
+  // not wait for an encode and a decode.
   always_comb begin
     found = stage_hit_q & valid_q;
-    found_slot = '0;
-    victim_slot = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (found[slot]) begin
-        found_slot = found_slot | SLOT_BITS'(slot);
-      end
-      if (stage_victim_q[slot]) begin
-        victim_slot = victim_slot | SLOT_BITS'(slot);
-      end
-    end
     take_hit = stage_forward_q || found != '0;
-    if (stage_forward_q) begin
-      take_slot = last_slot_q;
-    end else if (found != '0) begin
-      take_slot = found_slot;
-    end else begin
-      take_slot = victim_slot;
-    end
     for (int slot = 0; slot < SLOTS; slot++) begin
+      last_taken[slot] = last_slot_q == SLOT_BITS'(slot);
+    end
+    if (stage_forward_q) begin
+      taken = last_taken;
+    end else if (found != '0) begin
+      taken = found;
+    end else begin
+      taken = stage_victim_q;
+    end
+    take_slot = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (taken[slot]) begin
+        take_slot = take_slot | SLOT_BITS'(slot);
+      end
       allocate[slot] = stage_valid_q && !take_hit && stage_victim_q[slot];
-      take[slot] = stage_valid_q && take_slot == SLOT_BITS'(slot);
+      take[slot] = stage_valid_q && taken[slot];
     end
   end
 
@@ -194,12 +193,15 @@ module tcd_slot_table
     end
   end
 
-  // An error slot leaves the table once nothing holds it. The taking stage
-  // goes first, so a slot that it takes in this cycle stays valid.
+  // An error slot leaves the table once nothing holds it, and the taking
+  // stage goes first. An invalidate ends every later hit at once, on held and
+  // filling slots too. Such a slot keeps its holds and fill pointer, so it is
+  // no victim until the last of them ends. A slot allocated in the same cycle
+  // is filled after the invalidate and stays valid.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      clear[slot] = valid_q[slot] && unheld[slot] && !take[slot]
-                    && (error_q[slot] || (invalidate && complete[slot]));
+      clear[slot] = valid_q[slot]
+                    && (invalidate || (error_q[slot] && unheld[slot] && !take[slot]));
     end
   end
 
@@ -292,9 +294,13 @@ module tcd_slot_table
   end
 
   // Arm the invariant checks after a reset of the minimum length, because a
-  // random start state or a shorter reset pulse leaves them unmet
+  // random start state or a shorter reset pulse leaves them unmet. The check
+  // counters take their start values from the declaration, because they must
+  // count the first reset.
+  /* verilator lint_off PROCASSINIT */
   logic [4:0] reset_cycles = '0;
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always @(posedge clk) begin
     if (rst_n) begin

@@ -102,7 +102,9 @@ module tcd_topology_decoder (
   logic [3:0]              fetch_slot;
   logic [10:0]             fetch_span;
   logic [8:0]              fetch_address;
+  logic [31:0]             fetch_select;
   logic [7:0]              fetch_end;
+  logic                    fetch_more;
   logic [4:0]              line_next;
   logic [3:0]              line_last;
   logic                    prefetch_valid;
@@ -110,11 +112,11 @@ module tcd_topology_decoder (
   logic                    prefetch_error;
 
   // line buffer
-  logic [511:0]            buffer_data [2];
+  logic [1:0][511:0]       buffer_data;
   logic [1:0]              buffer_error;
-  buffer_state_t           buffer_state [2];
+  buffer_state_t [1:0]     buffer_state;
   logic [1:0]              buffer_stale;
-  logic [3:0]              buffer_line [2];
+  logic [1:0][3:0]         buffer_line;
   logic [1:0]              outstanding_entry;
   logic [1:0]              outstanding_count;
 
@@ -217,6 +219,7 @@ module tcd_topology_decoder (
   // Words and lines available to the fetcher
   logic        word_available;
   logic        prefetch_load;
+  logic        prefetch_open;
   logic [31:0] fetch_word;
   logic        fetch_word_error;
   logic        room;
@@ -244,8 +247,8 @@ module tcd_topology_decoder (
   assign fetch_word_error = prefetch_error;
   assign room = fetch_next ? (stage_count < 3'(STAGE_WORDS)) : (window_count < 3'(WINDOW_WORDS));
   assign push = (fetch_state == FETCH_ACTIVE) & ~abandon & prefetch_valid & room;
-  assign prefetch_load = (fetch_state == FETCH_ACTIVE) & ~abandon & (fetch_address <= {1'b0, fetch_end})
-                       & word_available & (~prefetch_valid | push);
+  assign prefetch_open = ~prefetch_valid | push;
+  assign prefetch_load = (fetch_state == FETCH_ACTIVE) & ~abandon & fetch_more & word_available & prefetch_open;
   assign push_window = push & ~fetch_next;
   assign push_stage = push & fetch_next;
 
@@ -260,7 +263,7 @@ module tcd_topology_decoder (
   // open when the fetcher must leave is held until granted, so that the pin
   // never drops before the read is taken.
   assign fetch_complete = (fetch_state == FETCH_DONE)
-                        | ((fetch_state == FETCH_ACTIVE) & (fetch_address > {1'b0, fetch_end}) & ~prefetch_valid)
+                        | ((fetch_state == FETCH_ACTIVE) & ~fetch_more & ~prefetch_valid)
                         | ((fetch_state != FETCH_IDLE) & entry_failed[fetch_index]);
   assign fetch_fits = loaded & ~failed & (codes_left <= HANDOVER_CODES) & (window_count == 3'(WINDOW_WORDS));
   assign leave_wanted = ~fetch_next & ~abandon & (fetch_state != FETCH_IDLE) & (fetch_complete | fetch_fits);
@@ -410,10 +413,25 @@ module tcd_topology_decoder (
     end
   end
 
-  // Read the next word from the line buffer a cycle ahead of the window
+  // Select the word at the fetch address from both buffer lines. The select
+  // is kept one-hot beside the address, so no address decode precedes it.
+  logic [31:0] buffer_word;
+
+  always_comb begin
+    buffer_word = '0;
+    for (int w = 0; w < 16; w++) begin
+      buffer_word = buffer_word | (buffer_data[0][32 * w +: 32] & {32{fetch_select[w]}});
+      buffer_word = buffer_word | (buffer_data[1][32 * w +: 32] & {32{fetch_select[w + 16]}});
+    end
+  end
+
+  // Read the next word from the line buffer a cycle ahead of the window. The
+  // register loads whenever it is empty or being emptied, because a word
+  // loaded without prefetch_valid is never used, which keeps the buffer
+  // checks out of its enable.
   always_ff @(posedge clk) begin
-    if (prefetch_load) begin
-      prefetch_word <= buffer_data[fetch_address[4]][32 * fetch_address[3:0] +: 32];
+    if (prefetch_open) begin
+      prefetch_word <= buffer_word;
       prefetch_error <= buffer_error[fetch_address[4]];
     end
   end
@@ -451,11 +469,15 @@ module tcd_topology_decoder (
             fetch_state <= FETCH_SIZE;
             fetch_span <= span;
             fetch_address <= {1'b0, fetch_offset[12:5]};
+            fetch_select <= 32'd1 << fetch_offset[9:5];
             line_next <= {1'b0, fetch_offset[12:9]};
           end
         end
         FETCH_SIZE: begin
           fetch_end <= stream_last_word;
+          // A checked header keeps the stream inside the slot, so its first
+          // word is never past its last
+          fetch_more <= 1'b1;
           line_last <= stream_last_word[7:4];
           if (entry_failed[fetch_index] || (fetch_span == 11'd0)) begin
             fetch_state <= FETCH_DONE;
@@ -472,8 +494,11 @@ module tcd_topology_decoder (
         end
       endcase
 
+      // Step the address, its one-hot select and the words-left flag together
       if (prefetch_load) begin
         fetch_address <= fetch_address + 9'd1;
+        fetch_select <= {fetch_select[30:0], fetch_select[31]};
+        fetch_more <= fetch_address != {1'b0, fetch_end};
         prefetch_valid <= 1'b1;
       end else if (push) begin
         prefetch_valid <= 1'b0;
@@ -544,8 +569,8 @@ module tcd_topology_decoder (
 
   // Line buffer states. A read granted for a cluster that the fetcher has
   // left is marked stale and dropped when it arrives.
-  buffer_state_t buffer_state_next [2];
-  logic [1:0]    buffer_stale_next;
+  buffer_state_t [1:0] buffer_state_next;
+  logic [1:0]          buffer_stale_next;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin

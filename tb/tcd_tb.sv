@@ -5,12 +5,13 @@ module tcd_tb;
 
   localparam int MAX_LANES = 2;
   localparam int MAX_CLUSTERS = 256;
-  localparam int MAX_REQUESTS = 32768;
+  localparam int MAX_REQUESTS = 98304;
   localparam int SLOTS = 16;
   localparam int QUEUE_DEPTH = 8;
   localparam int MAX_TAINT = 64;
   localparam int TAINT_QUIET = 48;
   localparam int PEAK_CYCLES = 150;
+  localparam int CLASSES = 14;
 
   // request states
   localparam byte QUEUED = 0;
@@ -324,12 +325,14 @@ module tcd_tb;
   logic [17:0] triangle_mem [0:MAX_CLUSTERS*128-1];
   logic [63:0] summary_mem [0:MAX_CLUSTERS-1];
   int          clusters = 0;
-  int          pool [0:10][0:MAX_CLUSTERS-1];
-  int          pool_size [0:10];
+  int          pool [0:CLASSES-1][0:MAX_CLUSTERS-1];
+  int          pool_size [0:CLASSES-1];
   int          next_copy [0:MAX_CLUSTERS-1];
+  int          remap [logic [24:0]];
 
+  // Image that the memory holds for a cluster ID now
   function automatic int image_of(input logic [24:0] id);
-    return int'(id % clusters);
+    return remap.exists(id) ? remap[id] : int'(id % clusters);
   endfunction
 
   function automatic int good_beats(input int image);
@@ -391,21 +394,22 @@ module tcd_tb;
     $readmemh("tests/cases/vertices.hex", vertex_mem, 0, clusters*64-1);
     $readmemh("tests/cases/triangles.hex", triangle_mem, 0, clusters*128-1);
     $readmemh("tests/cases/summary.hex", summary_mem, 0, clusters-1);
-    for (int k = 0; k <= 10; k++)
+    for (int k = 0; k < CLASSES; k++)
       pool_size[k] = 0;
     for (int c = 0; c < clusters; c++) begin
       int k;
       if (summary_mem[c][63:54] != 0)
         fail($sformatf("tests/cases/summary.hex row %0d is missing or malformed", c));
       k = class_of(c);
-      if (k > 10)
+      if (k >= CLASSES)
         fail($sformatf("cluster %0d has class %0d", c, k));
       pool[k][pool_size[k]] = c;
       pool_size[k]++;
     end
-    say($sformatf("loaded %0d clusters; per class %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", clusters,
+    say($sformatf("loaded %0d clusters; per class %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", clusters,
                   pool_size[0], pool_size[1], pool_size[2], pool_size[3], pool_size[4], pool_size[5],
-                  pool_size[6], pool_size[7], pool_size[8], pool_size[9], pool_size[10]));
+                  pool_size[6], pool_size[7], pool_size[8], pool_size[9], pool_size[10], pool_size[11],
+                  pool_size[12], pool_size[13]));
   endtask
 
   // Clock generation
@@ -501,7 +505,9 @@ module tcd_tb;
   bit          req_expect_error [0:MAX_REQUESTS-1];
   bit          req_must_miss [0:MAX_REQUESTS-1];
   bit          req_filled [0:MAX_REQUESTS-1];
+  bit          req_must_hit [0:MAX_REQUESTS-1];
   int          req_lane [0:MAX_REQUESTS-1];
+  int          req_image [0:MAX_REQUESTS-1];
   longint      req_cycle [0:MAX_REQUESTS-1];
   int          req_count = 0;
   int          req_low = 0;
@@ -518,6 +524,7 @@ module tcd_tb;
   int          lane_clusters [0:MAX_LANES-1];
   longint      lane_done_cycle [0:MAX_LANES-1];
   int          lane_armed_done [0:MAX_LANES-1];
+  int          lane_handshakes [0:MAX_LANES-1];
 
   // expected counters since the last core reset or clear
   int          expected [0:7];
@@ -589,6 +596,7 @@ module tcd_tb;
       lane_clusters[l] = 0;
       lane_done_cycle[l] = 0;
       lane_armed_done[l] = 0;
+      lane_handshakes[l] = 0;
     end
     for (int i = 0; i < 8; i++)
       expected[i] = 0;
@@ -638,7 +646,9 @@ module tcd_tb;
     req_expect_error[r] = expect_error;
     req_must_miss[r] = !seen.exists(id);
     req_filled[r] = 1'b0;
+    req_must_hit[r] = 1'b0;
     req_lane[r] = -1;
+    req_image[r] = image_of(id);
     req_cycle[r] = cycle;
     if (verbose)
       say($sformatf("accept %0d: cluster %0d%s%s%s", r, id, req_must_miss[r] ? " must miss" : "",
@@ -655,7 +665,7 @@ module tcd_tb;
     for (int k = fill_ptr; k < req_count; k++) begin
       if (req_state[k] != CANCELLED && !req_filled[k]) begin
         // a request that has sent a beat without a fill was a hit
-        if (req_id[k] == id && req_state[k] == QUEUED) begin
+        if (req_id[k] == id && req_state[k] == QUEUED && !req_must_hit[k]) begin
           found = k;
           break;
         end
@@ -841,11 +851,12 @@ module tcd_tb;
       return;
     if (!rst_n)
       reset_edge_beats++;
+    lane_handshakes[l]++;
     if (lane_req[l] < 0)
       start_cluster(l);
     r = lane_req[l];
     id = req_id[r];
-    image = image_of(id);
+    image = req_image[r];
     j = lane_beat[l];
     beats = good_beats(image);
     ends_in_error = error_end(image);
@@ -1448,6 +1459,8 @@ module tcd_tb;
                   max_interval, intervals));
     if (intervals < 8)
       fail("too few cluster completions to measure the interval");
+    if (max_interval > 130)
+      fail($sformatf("a lane took %0d cycles for a resident maximum cluster, more than 130", max_interval));
     $display("FIGURE cluster_cycles %0d", max_interval);
 
     say("phase 2: peak load, misses queued behind resident work");
@@ -1992,6 +2005,7 @@ module tcd_tb;
     begin
       int count_before;
       int fills_before;
+      longint invalidate_cycle;
       logic [24:0] filling_id;
       count_before = req_count;
       filling_id = fresh_id(pool[3][0]);
@@ -2005,18 +2019,19 @@ module tcd_tb;
       if (!(fill_line == 0 && l1_outstanding == 0) && (!value[31] || value[3:0] != 0))
         fail($sformatf("STATUS 0x%08h while a fill is still in progress", value));
 
-      // an invalidate keeps a slot that is still filling, so the next request hits it
+      // an invalidate stops every later hit, on a slot still filling too
       reg_write(COMMAND_ADDR, 32'h1);
-      step(6);
-      if (fill_line != 0 || l1_outstanding > 2) begin
-        fills_before = fills;
-        send(filling_id);
-        wait_until_idle("request after an invalidate during the fill");
-        if (fills != fills_before)
-          fail("an invalidate cleared a slot that was still filling");
-      end
-      else
+      invalidate_cycle = axi_write_cycle;
+      if (fill_line == 0 && l1_outstanding <= 2)
         say("note: the fill ended before the invalidate");
+      forget_slots();
+      while (cycle < invalidate_cycle + 8)
+        step(1);
+      fills_before = fills;
+      send(filling_id);
+      wait_until_idle("request after an invalidate during the fill");
+      if (fills != fills_before + 1)
+        fail("a request after an invalidate hit the slot that was filling at the invalidate");
       invalidate();
     end
     wait_until_idle("fill alone");
@@ -2026,7 +2041,9 @@ module tcd_tb;
     l1.rsp_stall_percent = 0;
 
     say("invalidate against a lookup, at several offsets");
-    for (int offset = 0; offset < 10; offset++) begin
+    for (int offset = 0; offset < 14; offset++) begin
+      bit missed;
+      longint apart;
       id = fresh_id(pool[1][offset % pool_size[1]]);
       send(id);
       wait_until_idle("before invalidate");
@@ -2047,17 +2064,28 @@ module tcd_tb;
           end
         join
         wait_until_idle("lookup against invalidate");
-        say($sformatf("request %0d cycles after the invalidate offer: %s", offset, fills > fills_before ? "miss" : "hit"));
+        missed = fills > fills_before;
+        apart = req_cycle[req_count-1] - axi_write_cycle;
+        say($sformatf("request accepted %0d cycles after the invalidate's handshake: %s", apart, missed ? "miss" : "hit"));
       end
+
+      // A request accepted after the handshake edge misses, and a hit leaves no valid slot
       reg_read(STATUS_ADDR, value);
-      if (value[20:16] != 5'd1)
-        fail($sformatf("offset %0d: after an invalidate against a lookup STATUS shows %0d valid slots, expected 1",
-                       offset, value[20:16]));
+      if (apart < 0 && missed)
+        fail($sformatf("a request accepted %0d cycles before the invalidate's handshake missed", -apart));
+      if (apart >= 1 && !missed)
+        fail($sformatf("a request accepted %0d cycles after the invalidate's handshake hit", apart));
+      if (missed && value[20:16] != 5'd1)
+        fail($sformatf("after a miss against an invalidate STATUS shows %0d valid slots, expected 1", value[20:16]));
+      if (!missed && value[20:16] != 5'd0)
+        fail($sformatf("after a hit against an invalidate STATUS shows %0d valid slots, expected 0", value[20:16]));
       seen.delete();
-      seen[id] = 1'b1;
       fetched.delete();
-      fetched[id] = 1'b1;
-      valid_slots = 1;
+      if (value[20:16] == 5'd1) begin
+        seen[id] = 1'b1;
+        fetched[id] = 1'b1;
+      end
+      valid_slots = int'(value[20:16]);
       slots_known = 1'b1;
       evicted_possible = 1'b0;
       check_counters($sformatf("invalidate offset %0d", offset));
@@ -2606,6 +2634,521 @@ module tcd_tb;
     end_of_run();
   endtask
 
+  // Directed cases: slot reuse, invalidate, vertex hand-over, held output, counter past the vertices
+
+  // Wait until every offered request has ended, while L1 lines may still be due
+  task automatic wait_requests_done(input string what, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (send_id.size() > 0 || req_valid || open_requests() > 0) begin
+      step(1);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: requests still open after %0d cycles", what, limit));
+    end
+  endtask
+
+  // Wait until every offered request has been accepted
+  task automatic wait_accepted();
+    while (send_id.size() > 0 || req_valid)
+      step(1);
+  endtask
+
+  function automatic int last_must_line(input int image);
+    for (int k = 15; k >= 0; k--)
+      if (must_lines(image)[k])
+        return k;
+    return 0;
+  endfunction
+
+  function automatic int beats_of(input int image);
+    return good_beats(image) + int'(error_end(image));
+  endfunction
+
+  // Forget which clusters are resident, after an invalidate that can keep slots in use
+  task automatic forget_slots();
+    seen.delete();
+    fetched.delete();
+    slots_known = 1'b0;
+    evicted_possible = 1'b1;
+  endtask
+
+  // A slot whose fill is still arriving is not given to the next miss
+  task automatic review_fill_reuse();
+    int short_image;
+    string kinds [0:2];
+    kinds = '{"an L1 error on line 0", "a bad header", "a short cluster"};
+    short_image = pool[2][0];
+    for (int i = 1; i < pool_size[2]; i++)
+      if (last_must_line(pool[2][i]) < last_must_line(short_image))
+        short_image = pool[2][i];
+    tester0.mode = 0;
+    tester1.mode = 0;
+    for (int variant = 0; variant < 6; variant++) begin
+      logic [24:0] warm [$];
+      logic [24:0] first;
+      int kind;
+      int held_line;
+      bit touch;
+      kind = variant % 3;
+      touch = variant >= 3;
+      wait_until_idle("before the held fill");
+      invalidate();
+      l1.latency_min = 3;
+      l1.latency_max = 3;
+      l1.rsp_stall_percent = 0;
+      l1.req_ready_percent = 100;
+
+      // Fill all slots but one
+      for (int i = 0; i < SLOTS - 1; i++) begin
+        warm.push_back(fresh_id(pool[1][(i + variant) % pool_size[1]]));
+        send(warm[i]);
+      end
+      wait_until_idle("warm slots");
+
+      // End the cluster in the last slot while the L1 holds the rest of its lines
+      case (kind)
+        0: begin
+          first = fresh_id(pool[0][variant % pool_size[0]]);
+          held_line = 0;
+          l1.force_cluster = first;
+          l1.force_lines = 16'h0001;
+          l1.force_active = 1'b1;
+        end
+        1: begin
+          first = fresh_id(pool[3][variant % pool_size[3]]);
+          held_line = 0;
+        end
+        default: begin
+          first = fresh_id(short_image);
+          held_line = last_must_line(short_image);
+        end
+      endcase
+      say($sformatf("held fill %0d: cluster %0d ends on %s, the L1 holds its lines after line %0d", variant, first,
+                    kinds[kind], held_line));
+      if (touch)
+        say("the held slot is then made the least recently looked up");
+      stall_addr = {first, 4'(held_line)};
+      stall_armed = 1'b1;
+      send(first, kind == 0);
+      wait_requests_done("the cluster with the held fill");
+      slots_known = 1'b0;
+      step(40);
+      if (l1_outstanding != 15 - held_line)
+        fail($sformatf("%0d L1 lines due for the held fill, expected %0d", l1_outstanding, 15 - held_line));
+
+      // Make the held slot the least recently looked up
+      if (touch) begin
+        foreach (warm[i])
+          send(warm[i]);
+        wait_requests_done("hits on the warm slots");
+      end
+
+      // Two misses want a victim during the stall, then the L1 goes on
+      send(fresh_id(pool[0][(variant + 3) % pool_size[0]]));
+      send(fresh_id(pool[1][(variant + 20) % pool_size[1]]));
+      step(400);
+      l1.rsp_stall_percent = 0;
+      wait_until_idle("misses after the held fill");
+      l1.force_active = 1'b0;
+      wait_taint_clear();
+    end
+    invalidate();
+  endtask
+
+  // A cluster dispatched before an invalidate finishes from the old copy, a later request fetches the new one
+  task automatic review_invalidate_running();
+    logic [31:0] status;
+    for (int variant = 0; variant < 4; variant++) begin
+      logic [24:0] id;
+      int old_image;
+      int new_image;
+      longint handshake;
+      bit filling;
+      filling = variant >= 2;
+      wait_until_idle("before the invalidate of a running cluster");
+      invalidate();
+      tester0.mode = 0;
+      tester1.mode = 0;
+      l1.latency_min = 3;
+      l1.latency_max = 3;
+      l1.rsp_stall_percent = 0;
+      old_image = pool[0][(2 * variant) % pool_size[0]];
+      new_image = pool[0][(2 * variant + 1) % pool_size[0]];
+      id = fresh_id(old_image);
+      if (filling)
+        say($sformatf("invalidate %0d: cluster %0d changes in memory and is invalidated while a lane decodes it from a filling slot",
+                      variant, id));
+      else
+        say($sformatf("invalidate %0d: cluster %0d changes in memory and is invalidated while a lane decodes it from a filled slot",
+                      variant, id));
+      if (!filling) begin
+        send(id);
+        wait_until_idle("first fill of the cluster");
+      end
+      else begin
+        stall_addr = {id, 4'd3};
+        stall_armed = 1'b1;
+      end
+
+      // Hold the testers so that the lane keeps the cluster
+      tester0.mode = 2;
+      tester0.hold_value = 1'b0;
+      tester1.mode = 2;
+      tester1.hold_value = 1'b0;
+      send(id);
+      wait_accepted();
+      req_must_hit[req_count-1] = !filling;
+      while (filling && (stall_armed || fill_line != 0))
+        step(1);
+      step((variant % 2 == 0) ? 12 : 60);
+      reg_read(STATUS_ADDR, status);
+      if (status[3:0] != 0 || status[10:8] == 0)
+        fail($sformatf("STATUS 0x%08h: the cluster is not dispatched before the invalidate", status));
+
+      // Change the cluster in memory, then invalidate
+      remap[id] = new_image;
+      l1.remap[id] = new_image;
+      reg_write(COMMAND_ADDR, 32'h1);
+      handshake = axi_write_cycle;
+      forget_slots();
+      while (cycle < handshake + 8)
+        step(1);
+      send(id);
+      wait_accepted();
+      if (req_cycle[req_count-1] < handshake + 8)
+        fail("the request after the invalidate was accepted too early");
+      say($sformatf("request accepted %0d cycles after the invalidate's handshake must see the new copy",
+                    req_cycle[req_count-1] - handshake));
+      step(100);
+      tester0.mode = 0;
+      tester1.mode = 0;
+      l1.rsp_stall_percent = 0;
+      wait_until_idle("after the invalidate of a running cluster");
+    end
+    invalidate();
+  endtask
+
+  // Back-to-back maximum clusters whose last triangles reuse vertices 0 and 1
+  task automatic review_reuse_tail();
+    logic [24:0] set [$];
+    say("back-to-back maximum clusters ending on vertices 0 and 1");
+    wait_until_idle("before the reuse tail case");
+    invalidate();
+    tester0.mode = 0;
+    tester1.mode = 0;
+    l1.latency_min = 3;
+    l1.latency_max = 3;
+    l1.rsp_stall_percent = 0;
+    for (int i = 0; i < pool_size[11]; i++)
+      set.push_back(fresh_id(pool[11][i]));
+    for (int i = 0; i < 4; i++)
+      set.push_back(fresh_id(pool[0][i % pool_size[0]]));
+    foreach (set[i])
+      send(set[i]);
+    wait_until_idle("warm");
+    for (int round = 0; round < 8; round++) begin
+      if (round == 5) begin
+        say("the same with tester backpressure");
+        tester0.mode = 1;
+        tester0.ready_percent = 85;
+        tester1.mode = 1;
+        tester1.ready_percent = 85;
+      end
+      for (int i = 0; i < set.size(); i++) begin
+        int other;
+        logic [24:0] swap;
+        other = random_below(set.size());
+        swap = set[i];
+        set[i] = set[other];
+        set[other] = swap;
+      end
+      foreach (set[i])
+        send(set[i]);
+    end
+    wait_until_idle("reuse tail back to back");
+    tester0.mode = 0;
+    tester1.mode = 0;
+  endtask
+
+  // A lane's only cluster held in the output FIFO, then taken in one run or in single-cycle pulses
+  task automatic review_fifo_hold();
+    int images [0:5];
+    images = '{pool[2][0], pool[2][1 % pool_size[2]], pool[2][3 % pool_size[2]], pool[3][0], pool[12][1 % pool_size[12]],
+               pool[12][0]};
+    for (int variant = 0; variant < 12; variant++) begin
+      logic [24:0] id;
+      int image;
+      int want;
+      int taken_before;
+      bit pulses;
+      logic [31:0] status;
+      image = images[variant % 6];
+      pulses = variant >= 6;
+      want = beats_of(image);
+      wait_until_idle("before the held output");
+      tester0.mode = 2;
+      tester0.hold_value = 1'b0;
+      tester0.pulse_edge = -1;
+      tester1.mode = 2;
+      tester1.hold_value = 1'b0;
+      tester1.pulse_edge = -1;
+      id = fresh_id(image);
+      say($sformatf("held output %0d: cluster %0d held in the output FIFO, %0d beats", variant, id, want));
+      if (pulses)
+        say("the beats are then taken in single-cycle pulses");
+      else
+        say("the beats are then taken at once");
+      taken_before = lane_handshakes[0] + lane_handshakes[1];
+      send(id);
+      wait_accepted();
+      step(3000);
+      reg_read(STATUS_ADDR, status);
+      if (status[3:0] != 0)
+        fail($sformatf("STATUS 0x%08h: a request is still queued", status));
+      if (!(tst0_valid || tst1_valid))
+        fail("no beat offered after the cluster was held for 3000 cycles");
+      if (pulses) begin
+        for (int b = 0; b < want; b++) begin
+          tester0.pulse_edge = tester0.edge_count + 2;
+          tester1.pulse_edge = tester1.edge_count + 2;
+          step(1000);
+          if (lane_handshakes[0] + lane_handshakes[1] - taken_before != b + 1)
+            fail($sformatf("%0d beats taken after %0d single-cycle pulses", lane_handshakes[0] + lane_handshakes[1] - taken_before,
+                           b + 1));
+        end
+      end
+      else begin
+        tester0.hold_value = 1'b1;
+        tester1.hold_value = 1'b1;
+        step(want + 20);
+      end
+      if (lane_handshakes[0] + lane_handshakes[1] - taken_before != want)
+        fail($sformatf("%0d beats taken for a cluster of %0d", lane_handshakes[0] + lane_handshakes[1] - taken_before, want));
+      if (open_requests() != 0)
+        fail("the held cluster did not end");
+      tester0.hold_value = 1'b1;
+      tester1.hold_value = 1'b1;
+      for (int k = 0; k < 300; k++) begin
+        if (tst0_valid || tst1_valid)
+          fail($sformatf("a tester port is valid %0d cycles after the last beat of its only cluster", k));
+        step(1);
+      end
+      tester0.mode = 0;
+      tester1.mode = 0;
+    end
+  endtask
+
+  // Three vertices and codes without reuse: one good triangle, then a bad index
+  task automatic review_counter_past();
+    say("three vertices, 124 codes without reuse");
+    tester0.mode = 1;
+    tester0.ready_percent = 60;
+    tester1.mode = 1;
+    tester1.ready_percent = 60;
+    for (int i = 0; i < 3 * pool_size[12]; i++) begin
+      send(fresh_id(pool[12][i % pool_size[12]]));
+      if (i % 3 == 2)
+        send(fresh_id(pool[1][i % pool_size[1]]));
+    end
+    wait_until_idle("three vertices");
+    check_counters("after the three-vertex clusters");
+
+    // Let the bad index point at vertices left in the half by the cluster two before
+    say("bad indices at scales where every good triangle is out of range");
+    for (int i = 0; i < 2 * pool_size[13]; i++) begin
+      send(fresh_id(pool[0][(2 * i) % pool_size[0]]));
+      send(fresh_id(pool[0][(2 * i + 1) % pool_size[0]]));
+      send(fresh_id(pool[13][i % pool_size[13]]));
+    end
+    wait_until_idle("bad indices out of range");
+    check_counters("after the bad indices out of range");
+    tester0.mode = 0;
+    tester1.mode = 0;
+  endtask
+
+  task automatic test_review_cases();
+    string only;
+    only = "all";
+    void'($value$plusargs("part=%s", only));
+    l1.latency_min = 3;
+    l1.latency_max = 3;
+    power_up();
+    if (only == "all" || only == "counter")
+      review_counter_past();
+    if (only == "all" || only == "output")
+      review_fifo_hold();
+    if (only == "all" || only == "handover")
+      review_reuse_tail();
+    if (only == "all" || only == "fill")
+      review_fill_reuse();
+    if (only == "all" || only == "invalidate")
+      review_invalidate_running();
+    end_of_run();
+  endtask
+
+  // Cache ordering: queue limit and eviction order
+
+  // req_ready stays 1 until the queue holds 8 requests, then 0 until one leaves
+  task automatic order_queue_limit();
+    for (int variant = 0; variant < 2; variant++) begin
+      int count_before;
+      int queued;
+      logic [31:0] status;
+      wait_until_idle("before the queue limit");
+      invalidate();
+      tester0.mode = 0;
+      tester1.mode = 0;
+      l1.rsp_stall_percent = 0;
+      if (variant == 1) begin
+        logic [24:0] broken;
+
+        // Keep one slot filling after its cluster ended, and two pinned by the lane
+        broken = fresh_id(pool[3][0]);
+        stall_addr = {broken, 4'd0};
+        stall_armed = 1'b1;
+        send(broken);
+        wait_requests_done("the cluster with the held fill");
+        tester0.mode = 2;
+        tester0.hold_value = 1'b0;
+        tester1.mode = 2;
+        tester1.hold_value = 1'b0;
+        for (int l = 0; l < 2 * lanes; l++)
+          send(fresh_id(pool[0][l % pool_size[0]]));
+        wait_accepted();
+        step(40);
+      end
+      set_control(32'h0);
+      reg_read(STATUS_ADDR, status);
+      queued = int'(status[3:0]);
+      say($sformatf("queue limit with every lane disabled and %0d requests queued", queued));
+      if (variant == 1)
+        say("one slot is filling and the lanes hold clusters");
+      count_before = req_count;
+      for (int i = 0; i < QUEUE_DEPTH + 2; i++)
+        send(fresh_id(pool[1][(i + 7 * variant) % pool_size[1]]));
+      while (req_count < count_before + QUEUE_DEPTH - queued)
+        step(1);
+      for (int k = count_before + 1; k < req_count; k++)
+        if (req_cycle[k] != req_cycle[k-1] + 1)
+          fail($sformatf("request %0d of %0d into an empty queue accepted %0d cycles after the one before",
+                         k - count_before + 1, QUEUE_DEPTH, req_cycle[k] - req_cycle[k-1]));
+      for (int k = 0; k < 200; k++) begin
+        if (req_ready)
+          fail($sformatf("req_ready is 1 with %0d requests queued and every lane disabled", QUEUE_DEPTH));
+        step(1);
+      end
+      if (req_count != count_before + QUEUE_DEPTH - queued)
+        fail($sformatf("%0d requests accepted with every lane disabled, expected %0d", req_count - count_before,
+                       QUEUE_DEPTH - queued));
+      drop_unsent();
+      set_control(control_reset);
+      l1.rsp_stall_percent = 0;
+      tester0.mode = 0;
+      tester1.mode = 0;
+      wait_until_idle("after the queue limit");
+    end
+    invalidate();
+  endtask
+
+  // Misses evict the least recently looked-up slot, and every resident cluster hits
+  task automatic order_eviction();
+    logic [24:0] order [$];
+    int hits;
+    int misses;
+    say("eviction order over 80 requests, one at a time");
+    wait_until_idle("before the eviction order");
+    invalidate();
+    tester0.mode = 1;
+    tester0.ready_percent = 70;
+    tester1.mode = 1;
+    tester1.ready_percent = 70;
+    hits = 0;
+    misses = 0;
+    for (int i = 0; i < 80; i++) begin
+      logic [24:0] id;
+      int where;
+      int r;
+      bit hit;
+      if (order.size() > 0 && chance(50)) begin
+        // favour the oldest slots, where a wrong victim shows
+        where = (order.size() > 4 && chance(60)) ? random_below(4) : random_below(order.size());
+        id = order[where];
+      end
+      else
+        id = fresh_id(pick_image(chance(20) ? 3 : (chance(30) ? 2 : 1)));
+      hit = 1'b0;
+      foreach (order[k])
+        if (order[k] == id) begin
+          hit = 1'b1;
+          where = k;
+        end
+      send(id);
+      wait_until_idle("one request of the eviction order");
+      r = req_count - 1;
+      if (req_id[r] != id)
+        fail("the eviction order lost track of its request");
+      if (hit && req_filled[r])
+        fail($sformatf("cluster %0d, looked up %0d places from the oldest of 16 resident clusters, was fetched again",
+                       id, where));
+      if (!hit && !req_filled[r])
+        fail($sformatf("cluster %0d was not resident but was not fetched", id));
+      if (hit) begin
+        order.delete(where);
+        hits++;
+      end
+      else begin
+        if (order.size() == SLOTS)
+          void'(order.pop_front());
+        misses++;
+      end
+      order.push_back(id);
+    end
+    say($sformatf("eviction order: %0d hits and %0d misses as expected", hits, misses));
+    tester0.mode = 0;
+    tester1.mode = 0;
+    invalidate();
+  endtask
+
+  // Counters carry into their upper 16 bits exactly
+  task automatic order_counter_carry();
+    logic [24:0] ids [$];
+    int stops [0:5];
+    stops = '{65533, 65535, 65536, 65537, 65539, 65540};
+    say("header errors on resident slots until the counters pass 65536");
+    wait_until_idle("before the counter carry");
+    invalidate();
+    clear_counters();
+    tester0.mode = 0;
+    tester1.mode = 0;
+    for (int i = 0; i < 8; i++)
+      ids.push_back(fresh_id(pool[3 + i % 4][(i / 4) % pool_size[3 + i % 4]]));
+    foreach (ids[i])
+      send(ids[i]);
+    wait_until_idle("resident bad headers");
+    foreach (stops[s]) begin
+      int need;
+      need = stops[s] - expected[CLUSTERS_DONE];
+      for (int k = 0; k < need; k++) begin
+        while (send_id.size() >= 2)
+          step(1);
+        send(ids[k % 8]);
+      end
+      wait_until_idle("counting up");
+      check_counters($sformatf("CLUSTERS_DONE at %0d", stops[s]));
+    end
+  endtask
+
+  task automatic test_cache_order();
+    l1.latency_min = 3;
+    l1.latency_max = 3;
+    power_up();
+    order_queue_limit();
+    order_eviction();
+    order_counter_carry();
+    end_of_run();
+  endtask
+
   // Run control
 
   initial begin : watchdog
@@ -2634,6 +3177,8 @@ module tcd_tb;
       "workload": watchdog_cycles = 60000;
       "random": watchdog_cycles = 400000;
       "back_to_back": watchdog_cycles = 250000;
+      "review_cases": watchdog_cycles = 250000;
+      "cache_order": watchdog_cycles = 1500000;
       default: watchdog_cycles = 150000;
     endcase
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
@@ -2649,6 +3194,8 @@ module tcd_tb;
       "axi_reset": test_axi_reset();
       "reset_length": test_reset_length();
       "back_to_back": test_back_to_back();
+      "review_cases": test_review_cases();
+      "cache_order": test_cache_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     say($sformatf("test %s done", test_name));

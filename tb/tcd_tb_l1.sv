@@ -36,9 +36,13 @@ module tcd_tb_l1 #(
   logic [15:0] force_lines = '0;
   logic [31:0] rng_state = 32'h2545_f491;
 
+  // Image served for a cluster ID, as the memory holds it now; set by the test
+  int          remap [logic [24:0]];
+
   // Outstanding lines in request order
   logic [28:0]  fifo_addr [0:DEPTH-1];
   logic         fifo_error [0:DEPTH-1];
+  int           fifo_image [0:DEPTH-1];
   longint       fifo_due [0:DEPTH-1];
   int           head = 0;
   int           tail = 0;
@@ -142,7 +146,7 @@ module tcd_tb_l1 #(
           fail("request FIFO overflow");
         cluster = l1_req_addr[28:4];
         line = l1_req_addr[3:0];
-        image_index = int'(cluster % clusters);
+        image_index = remap.exists(cluster) ? remap[cluster] : int'(cluster % clusters);
         inject = 1'b0;
         if (force_active && cluster == force_cluster && force_lines[line]) begin
           inject = 1'b1;
@@ -156,6 +160,7 @@ module tcd_tb_l1 #(
         last_due = due;
         fifo_addr[tail] = l1_req_addr;
         fifo_error[tail] = inject;
+        fifo_image[tail] = image_index;
         fifo_due[tail] = due;
         tail = (tail + 1) % DEPTH;
         count++;
@@ -181,15 +186,13 @@ module tcd_tb_l1 #(
         taken = 1'b0;
       end
       if (!presenting && count > 0 && fifo_due[head] <= cycle && !chance(rsp_stall_percent)) begin
-        logic [24:0] cluster;
         presenting = 1'b1;
-        cluster = fifo_addr[head][28:4];
         l1_rsp_addr = fifo_addr[head];
         l1_rsp_error = fifo_error[head];
         if (fifo_error[head])
           l1_rsp_data = random_line();
         else
-          l1_rsp_data = image[int'(cluster % clusters) * 16 + int'(fifo_addr[head][3:0])];
+          l1_rsp_data = image[fifo_image[head] * 16 + int'(fifo_addr[head][3:0])];
       end
       l1_rsp_valid = presenting;
       if (!presenting) begin
