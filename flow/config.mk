@@ -77,6 +77,16 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export MIN_CLOCK_LAYER   := M4
 
+# Global-route capacity kept free on every routing layer, and the share of
+# failing endpoints that the repair after global route works on
+export GRT_ADJUSTMENT := 0.3
+export GRT_REPAIR_TNS := 100
+
+# Fill after routing with plain fillers only, because decaps added then can
+# break spacing to the wires. The filler must match its neighbours' flavour,
+# and the tree builder's dummy loads bring RVT cells.
+export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS) R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 # placement, with the timing and routability loops of global placement
 # left out of the CI placement
 export PLACE_DENSITY      := 0.60
@@ -86,10 +96,29 @@ export MAX_FANOUT         := 16
 GPL_TIMING_DRIVEN         := 0
 GPL_ROUTABILITY_DRIVEN    := 0
 export SETUP_MARGIN       := 0
-export HOLD_MARGIN        := 10
+export HOLD_MARGIN        := 20
+
+# clock tree, LVT buffers. The slew limit holds at the slow corner on
+# placement estimates; routing added about a third in the pilot.
+export CLOCK_SLEW           := 50
+export CTS_ROOT_BUFFER      := BUFx24_ASAP7_75t_L
+export CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     := 10
+export CTS_CLUSTER_DIAMETER := 20
+export CTS_SIZES            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
+# The pilot's clk tree lost 45 ps of insertion at SS from placement estimates
+# to extraction and its aclk tree 4 ps, so aclk is set that much earlier
+export ACLK_LEAD            := 40
 
 # power grid
 export MESH_PITCH := 4.8
-export M7_WIDTH   := 0.16
+# M7 carries the via stacks from the mesh to the rails, and signals hardly
+# use it, so its straps take the widest legal width. Over the SRAMs, the
+# M5 and M6 straps are widened for the same reason: the pilot run dropped
+# 23 mV at the vertex-store macros with 0.16, 0.12 and 0.288 um.
+export M7_WIDTH   := 0.544
+export MACRO_M5_WIDTH := 0.216
+export MACRO_M6_WIDTH := 0.544
 export M8_WIDTH   := 1.2
 export M9_WIDTH   := 1.2

@@ -40,8 +40,11 @@ foreach inst [$block getInsts] {
 if {[llength $macro_names]} {
   define_pdn_grid -name macros -macro -cells [lsort -unique $macro_names] -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-  add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.4 -spacing 1.08 -offset 1.2
-  add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch 4.8 -spacing 2.112 -offset 1.2
+  foreach {layer pitch} {M5 2.4 M6 4.8} {
+    set width $::env(MACRO_${layer}_WIDTH)
+    add_pdn_stripe -grid macros -layer $layer -width $width -pitch $pitch \
+      -spacing [expr {$pitch / 2 - $width}] -offset 1.2
+  }
   add_pdn_connect -grid macros -layers {M4 M5}
   add_pdn_connect -grid macros -layers {M5 M6}
   # Space the M6 to M7 cuts, as for the stacks

@@ -15,8 +15,12 @@ foreach port {scan_mode scan_en} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# Mend slew, capacitance and fanout
+# Mend slew, capacitance and fanout. Free the scan controls meanwhile,
+# because repair_design skips a net held constant, and the scan enable
+# reaches every flop and clock gate.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 report_stage 5_repair_design
 write_stage 5_repair_design

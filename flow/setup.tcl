@@ -32,6 +32,11 @@ proc set_parasitics_and_dont_use {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
 
+  # Give the M8 and M9 straps the extraction rules' resistance, because the
+  # platform leaves them at zero and the grid analysis then stops (PSM-0021)
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
+
   # Limit fanout in the flow only, so that repair_design builds buffer trees.
   # Without a limit it strung the window enables of an aligner (1,024 loads)
   # on one chain of 30 buffers, 1.3 ns long.
@@ -161,8 +166,90 @@ proc report_stage {name} {
   set elapsed [expr {[clock seconds] - $::flow_start}]
   if {$setup > 1.0} {
     puts "flow: $name: no timed paths, $elapsed s"
-  } else {
-    puts "flow: $name: WNS [sta::format_time $setup 1] ps, TNS [sta::format_time $tns 1] ps,\
-      hold [sta::format_time $hold 1] ps, $elapsed s"
+    return
   }
+  puts "flow: $name: WNS [sta::format_time $setup 1] ps, TNS [sta::format_time $tns 1] ps,\
+    hold [sta::format_time $hold 1] ps, $elapsed s"
+
+  # Print each corner on its own line
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts "flow: $name: $corner WNS [sta::format_time [sta::worst_slack_scene $scene max] 1] ps,\
+      TNS [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] ps,\
+      hold WNS [sta::format_time [sta::worst_slack_scene $scene min] 1] ps,\
+      hold TNS [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1] ps"
+  }
+}
+
+# List the registers that launch from an input port or capture for an output
+# port, scan ports aside
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set names {}
+  foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    dict set names [get_full_name $inst] 1
+  }
+  return $names
+}
+
+# Report each clock's mean insertion and spread at each corner, the spread of
+# the port registers around the mean, and the worst slew at a clock pin
+proc report_clock_tree {name} {
+  if {![info exists ::port_register_names]} {
+    set ::port_register_names [port_registers]
+  }
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set file [open $::env(BUILD_DIR)/reports/$name.clock.rpt w]
+  dict for {clock pins} $latencies {
+    set times {}
+    dict for {pin corners} $pins {
+      set port [dict exists $::port_register_names [get_full_name [$pin instance]]]
+      dict for {corner time} $corners {
+        dict lappend times $corner [list $time $port [get_full_name $pin]]
+      }
+    }
+    dict for {corner values} $times {
+      set all [lmap value $values {lindex $value 0}]
+      set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+      set offsets [lmap value $values {expr {[lindex $value 1] ? abs([lindex $value 0] - $mean) : 0.0}}]
+      set ports [llength [lsearch -all -index 1 $values 1]]
+      set worst [lindex [lsort -real -decreasing -index 0 [lmap value $values offset $offsets {list $offset [lindex $value 2]}]] 0]
+      set line [format "flow: %s: %s %s insertion mean %.1f ps, min %.1f, max %.1f over %d registers;\
+        %d port registers within %.1f ps of the mean (%s)" $name $clock $corner [expr {$mean * 1e12}] \
+        [expr {[tcl::mathfunc::min {*}$all] * 1e12}] [expr {[tcl::mathfunc::max {*}$all] * 1e12}] [llength $all] \
+        $ports [expr {[lindex $worst 0] * 1e12}] [lindex $worst 1]]
+      puts $line
+      puts $file $line
+      foreach value $values offset $offsets {
+        if {$offset > 40e-12} {
+          puts $file [format "  %s %s %.1f ps off the mean" $corner [lindex $value 2] [expr {$offset * 1e12}]]
+        }
+      }
+    }
+  }
+  close $file
+
+  # Worst slew at any register or macro clock pin, over the loaded corners
+  set worst 0.0
+  set where ""
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set where [get_full_name $pin]
+    }
+  }
+  puts [format "flow: %s: worst clock pin slew %.1f ps at %s" $name $worst $where]
 }

@@ -1,0 +1,199 @@
+# Clock tree
+source flow/setup.tcl
+read_stage 6_place
+set_parasitics_and_dont_use
+read_constraints $::env(SDC_FUNC)
+set block [ord::get_db_block]
+
+# Build the tree for slew at the slow corner, with room under the sign-off
+# limit at the typical corner. The limit stays in the flow, not in the SDC.
+set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
+
+# Take the SRAM clock pins off their nets, so that the tree builder puts no
+# macro tree beside the register tree. Each pin is later hung on the leaf net
+# of the nearest register of its clock net.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set distance 1e30
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      lassign [[$other getInst] getLocation] ox oy
+      set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $other
+      }
+    }
+    if {$nearest eq ""} {
+      error "cts: no register on [$net getName] beside [$inst getName]"
+    }
+    lappend macro_pins $iterm $nearest
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_pins] / 2}] SRAM clock pins taken off the tree"
+
+# Build both trees from their clock muxes, balancing the gated branches of
+# the lanes and the cache against the free-running registers
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets -apply_ndr none
+puts "cts: trees built, [expr {[clock seconds] - $::flow_start}] s"
+
+# Hang each SRAM clock pin on its register's leaf net
+foreach {iterm register} $macro_pins {
+  $iterm connect [$register getNet]
+}
+
+# Legalize the tree buffers, then time with propagated clocks
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree 7_cts_built
+
+# Upsize the tree buffers that drive a clock pin over the slew limit at the
+# slow corner, with their drivers where their own input is slow too
+proc repair_clock_slew {limit sizes} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set drivers {}
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $limit} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      while {[llength $driver]} {
+        set cell [get_cells -of_objects $driver]
+        set index [lsearch $sizes [get_property $cell ref_name]]
+        if {$index < 0} {
+          break
+        }
+        dict set drivers [get_full_name $cell] $index
+        set input [get_pins -of_objects $cell -filter "direction==input"]
+        if {[get_property $input slew_max] <= $limit} {
+          break
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+      }
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    set resized 0
+    dict for {name index} $drivers {
+      if {$index + 1 < [llength $sizes]} {
+        replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
+        incr resized
+      }
+    }
+    estimate_parasitics -placement
+    puts "cts: slew round $round, $resized of [dict size $drivers] tree buffers upsized"
+    if {!$resized} {
+      break
+    }
+  }
+}
+repair_clock_slew $::env(CLOCK_SLEW) $::env(CTS_SIZES)
+
+# Mean insertion of one clock's registers at one corner, in ps
+proc mean_insertion {clock corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $times $clock $corner]} {
+      set sum [expr {$sum + [dict get $times $clock $corner]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count * 1e12}]
+}
+
+# Find the clock mux that a clock port feeds, through any port buffer
+proc clock_mux {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "cts: $port feeds [llength $loads] pins ahead of its clock mux"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![[get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+      return $inst
+    }
+    set net [[$inst getFirstOutput] getNet]
+  }
+}
+
+# Delay the aclk tree at its root until its mean insertion at SS is as close
+# to the clk tree's, less ACLK_LEAD, as one buffer allows (30 ps are allowed).
+# The aclk tree holds a few dozen registers, so alone it would be much
+# shorter. Its delay sits in buffers beside the mux, whose timing routing
+# hardly changes, while the long clk tree reads faster once extracted.
+set mux [clock_mux aclk]
+lassign [$mux getLocation] mux_x mux_y
+set dbu [$block getDbUnitsPerMicron]
+set target [expr {[mean_insertion clk SS] - $::env(ACLK_LEAD)}]
+set gap [expr {$target - [mean_insertion aclk SS]}]
+set added 0
+set step_delay 0.0
+# Add one buffer at a time, since the first ones change the load on the mux
+# and so differ in delay from the later ones
+while {$gap > max(5.0, $step_delay / 2) && $added < 60} {
+  incr added
+  set root [[[$mux getFirstOutput] getNet] getName]
+  insert_buffer -net [get_nets $root] -buffer_cell $::env(CTS_DELAY_BUFFER) \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    -buffer_name aclk_delay_$added -net_name aclk_delay_net_$added
+  estimate_parasitics -placement
+  set last $gap
+  set gap [expr {$target - [mean_insertion aclk SS]}]
+  set step_delay [expr {$last - $gap}]
+  puts [format "cts: aclk delay buffer %d, %.1f ps short of the target" $added $gap]
+}
+puts [format "cts: aclk delayed by %d buffers, clk minus aclk insertion at SS %.1f ps" $added [expr {$gap + $::env(ACLK_LEAD)}]]
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 7_cts_balanced
+
+# Count port budgets from the mean arrival from now on
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
+estimate_parasitics -placement
+report_stage 7_cts_tree
+
+# Repair setup, then hold with a margin, at both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
+estimate_parasitics -placement
+report_stage 7_cts_setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
+puts "cts: repairs done, [expr {[clock seconds] - $::flow_start}] s"
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies cts
+
+estimate_parasitics -placement
+check_constrained cts
+report_clock_skew -digits 1 > $build/reports/7_1_cts.skew.rpt
+report_cts -out_file $build/reports/7_1_cts.cts.rpt
+report_clock_tree 7_1_cts
+report_stage 7_1_cts
+write_stage 7_1_cts

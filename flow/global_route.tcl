@@ -1,0 +1,58 @@
+# Global route
+source flow/setup.tcl
+read_stage 7_cts
+set_parasitics_and_dont_use
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
+# Route signals on M2 to M7 and clocks from M4, under the M8 and M9 grid
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/8_congestion.rpt -verbose
+puts "global route: routed, [expr {[clock seconds] - $::flow_start}] s"
+estimate_parasitics -global_routing
+report_stage 8_1_routed
+
+# Repair slew and timing against the routed wires where they fail, then
+# legalize and route the changed nets again. The repairs run outside the
+# incremental route, which stopped with GRT-0229 when they ran inside it.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) -max_utilization 80
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_stage 8_2_repaired
+}
+
+# Check and repair antennas where the technology LEF gives antenna rules.
+# The ASAP7 LEF gives none, and the check then only costs time.
+set rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr rules
+  }
+}
+if {!$rules} {
+  puts "global route: no antenna rules in the technology LEF, no antenna repair"
+} elseif {[check_antennas -report_file $build/reports/8_antenna.rpt]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_antennas -report_file $build/reports/8_antenna_repaired.rpt
+}
+
+check_placement -verbose
+global_connect
+check_supplies global_route
+check_constrained global_route
+report_clock_tree 8_global_route
+report_stage 8_global_route
+write_guides $build/8_global_route.guide
+write_stage 8_global_route
+
+# Write the routing usage of every tile for the congestion map
+set congestion_file $build/8_global_route.usage
+source scripts/congestion_map.tcl
