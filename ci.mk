@@ -11,9 +11,9 @@ ci: ci-model ci-bench ci-xcheck ci-flow ci-early
 ci-model:
 	python3 model/check_model.py
 
-# Run the testbench and the mutants on the RTL
+# Run the testbench, the mutants and, from RTL freeze on, coverage on the RTL
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # Check that no control output is unknown after reset
 ci-xcheck:

@@ -122,6 +122,33 @@ Beats of one lane come in dispatch order. Beats of different lanes have no
 order between them. A lane that holds aligned clusters of maximum size sends
 one beat in every cycle in which its tester is ready.
 
+Latency
+-------
+
+With one lane, the latencies below are exact when the block starts idle (no
+request queued, no cluster in the lane, no fill in progress and no L1 line in
+flight), ``tst0_ready`` is 1 in every cycle, and the L1 holds
+``l1_req_ready`` at 1 and completes each line's response at the fourth
+``clk`` edge after that line's request. A latency of n cycles means that the
+second handshake is at the n-th ``clk`` edge after the first.
+
+============================================= ================= ================= ======
+Condition                                     From              To                Cycles
+============================================= ================= ================= ======
+Hit on a maximum cluster, 20-bit offsets      Request           First beat        90
+Hit on a cluster rejected at its header       Request           Error beat        20
+Miss                                          Request           Request of line 0 5
+Miss on a maximum cluster, 20-bit offsets     Response, line 0  First beat        86
+Resident maximum cluster                      First beat        Last beat         123
+Resident maximum clusters back to back        Last beat         Next last beat    124
+Resident header errors back to back           Error beat        Next error beat   10
+============================================= ================= ================= ======
+
+A resident maximum cluster sends its beats in consecutive cycles, and
+back-to-back resident maximum clusters leave no idle cycle between them. The
+time to the first beat depends on the vertex count and the offset widths.
+Under other conditions only the ordering rules of this chapter apply.
+
 AXI4-Lite slave (north)
 -----------------------
 
@@ -223,7 +250,9 @@ Lines in flight across a core reset             They are dropped as unexpected r
                                                 ``L1_DROPPED``. One whose address equals the line expected
                                                 next is taken as that line, and its data is the same.
 AXI write and read of one register in one cycle The read returns the value from before the write.
-A counter clear and an increment in one cycle   The clear wins: the counter reads 0 and the event is lost.
+A counter clear against an event                An event at or before the first ``clk`` edge after the
+                                                ``COMMAND`` write's handshake is lost; an event at any later
+                                                edge is counted.
 Lane enable cleared while a cluster is          The cluster finishes; the lane takes no new one.
 dispatched
 =============================================== ================================================================

@@ -576,6 +576,16 @@ module tcd_tb;
   longint      max_interval = 0;
   int          intervals = 0;
 
+  // latency probes of one cluster
+  bit          probe_armed = 1'b0;
+  logic [24:0] probe_id = '0;
+  longint      probe_first_beat = -1;
+  longint      probe_first_l1 = -1;
+  longint      probe_line_edge [0:15];
+  longint      probe_previous_beat = -1;
+  int          probe_gaps = 0;
+  longint      probe_end_edges [$];
+
   // peak-load window
   bit          peak_armed = 1'b0;
   bit          peak_found = 1'b0;
@@ -990,6 +1000,38 @@ module tcd_tb;
     peak_armed = 1'b0;
   endtask
 
+  // Record the edges of one cluster's L1 traffic and of every beat
+  task automatic observe_probe();
+    if (!probe_armed)
+      return;
+    for (int l = 0; l < lanes; l++)
+      if (lane_valid[l] && lane_ready[l]) begin
+        if (probe_first_beat < 0 && lane_cluster[l] == probe_id)
+          probe_first_beat = cycle;
+        if (probe_previous_beat >= 0 && cycle != probe_previous_beat + 1)
+          probe_gaps++;
+        probe_previous_beat = cycle;
+        if (lane_last_bit[l] || lane_error[l])
+          probe_end_edges.push_back(cycle);
+      end
+    if (l1_req_valid && l1_req_ready && probe_first_l1 < 0 && l1_req_addr[28:4] == probe_id)
+      probe_first_l1 = cycle;
+    if (l1_rsp_valid && l1_rsp_ready && l1_rsp_addr[28:4] == probe_id && probe_line_edge[l1_rsp_addr[3:0]] < 0)
+      probe_line_edge[l1_rsp_addr[3:0]] = cycle;
+  endtask
+
+  task automatic probe_start(input logic [24:0] id);
+    probe_id = id;
+    probe_first_beat = -1;
+    probe_first_l1 = -1;
+    for (int k = 0; k < 16; k++)
+      probe_line_edge[k] = -1;
+    probe_previous_beat = -1;
+    probe_gaps = 0;
+    probe_end_edges.delete();
+    probe_armed = 1'b1;
+  endtask
+
   always @(posedge clk) begin
     cycle++;
 
@@ -1065,6 +1107,7 @@ module tcd_tb;
     if (core_checking) begin
       for (int l = 0; l < MAX_LANES; l++)
         observe_lane(l);
+      observe_probe();
       update_taint();
       observe_peak();
       if (!rst_n && rst_before) begin
@@ -2071,7 +2114,7 @@ module tcd_tb;
 
       // A request accepted after the handshake edge misses, and a hit leaves no valid slot
       reg_read(STATUS_ADDR, value);
-      if (apart < 0 && missed)
+      if (apart <= 0 && missed)
         fail($sformatf("a request accepted %0d cycles before the invalidate's handshake missed", -apart));
       if (apart >= 1 && !missed)
         fail($sformatf("a request accepted %0d cycles after the invalidate's handshake hit", apart));
@@ -2105,6 +2148,9 @@ module tcd_tb;
     reg_read(ID_ADDR, value);
     read_wait = axi.read_wait;
   endtask
+
+  // Last clk edge after a clear's handshake whose increment the clear loses
+  localparam int CLEAR_EDGE = 1;
 
   // Counter clear against a CLUSTERS_DONE increment at each offset from the clear's handshake
   task automatic test_clear_sweep();
@@ -2148,6 +2194,19 @@ module tcd_tb;
         fail("the held beat did not go out");
       reg_read(COUNTER_BASE + 12'(4 * CLUSTERS_DONE), value);
       results[index] = int'(value);
+
+      // Check the edge at which the clear acts, from the handshakes seen at the ports
+      begin
+        longint apart;
+        apart = lane_done_cycle[0] - axi_write_cycle;
+        for (int l = 1; l < lanes; l++)
+          if (lane_done_cycle[l] - axi_write_cycle > apart)
+            apart = lane_done_cycle[l] - axi_write_cycle;
+        say($sformatf("increment %0d clk edges after the clear's handshake: CLUSTERS_DONE reads %0d", apart, value));
+        if (value != ((apart > CLEAR_EDGE) ? 1 : 0))
+          fail($sformatf("an increment %0d clk edges after the clear's handshake reads %0d; the clear loses increments up to edge %0d after it",
+                         apart, value, CLEAR_EDGE));
+      end
       if (value > 1)
         fail($sformatf("beat %0d clk edges after the clear handshake: CLUSTERS_DONE reads %0d, expected 0 or 1",
                        offset, value));
@@ -2967,6 +3026,139 @@ module tcd_tb;
     tester1.mode = 0;
   endtask
 
+  // Exact latencies on an idle block with one lane, the L1 ready at once and 3 cycles to each line
+  localparam int MISS_TO_L1_REQUEST = 5;
+  localparam int LINE0_TO_BEAT = 86;
+  localparam int HIT_TO_BEAT = 90;
+  localparam int CLUSTER_CYCLES = 124;
+  localparam int HEADER_HIT_TO_BEAT = 20;
+  localparam int HEADER_INTERVAL = 10;
+
+  int latency_errors = 0;
+
+  task automatic expect_edges(input string what, input longint got, input int want);
+    if (got != want) begin
+      say($sformatf("LATENCY MISMATCH %s: %0d edges, expected %0d", what, got, want));
+      latency_errors++;
+    end
+  endtask
+
+  task automatic review_latency();
+    logic [24:0] ids [$];
+    if (lanes != 1) begin
+      say("latency cases skipped: they are stated for one lane");
+      return;
+    end
+    wait_until_idle("before the latency cases");
+    invalidate();
+    tester0.mode = 0;
+    tester1.mode = 0;
+    l1.req_ready_percent = 100;
+    l1.rsp_stall_percent = 0;
+    l1.latency_min = 3;
+    l1.latency_max = 3;
+    latency_errors = 0;
+
+    // Measure misses of maximum clusters with 20-bit offsets
+    say("latency of misses on an idle block");
+    for (int i = 0; i < 4; i++) begin
+      logic [24:0] id;
+      int r;
+      id = fresh_id(pool[0][i % pool_size[0]]);
+      ids.push_back(id);
+      probe_start(id);
+      send(id);
+      wait_until_idle("a miss for the latency");
+      probe_armed = 1'b0;
+      r = req_count - 1;
+      say($sformatf("miss on cluster %0d: first L1 request %0d edges after the request, first beat %0d edges after line 0",
+                    id, probe_first_l1 - req_cycle[r], probe_first_beat - probe_line_edge[0]));
+      if (!req_filled[r])
+        fail($sformatf("cluster %0d was not fetched", id));
+      expect_edges("miss request to first L1 request", probe_first_l1 - req_cycle[r], MISS_TO_L1_REQUEST);
+      expect_edges("line 0 response to first beat", probe_first_beat - probe_line_edge[0], LINE0_TO_BEAT);
+    end
+
+    // Measure hits on the same clusters
+    say("latency of hits on an idle lane");
+    foreach (ids[i]) begin
+      int r;
+      probe_start(ids[i]);
+      send(ids[i]);
+      wait_until_idle("a hit for the latency");
+      probe_armed = 1'b0;
+      r = req_count - 1;
+      say($sformatf("hit on cluster %0d: first beat %0d edges after the request, %0d beats in %0d edges, %0d gaps",
+                    ids[i], probe_first_beat - req_cycle[r], beats_of(req_image[r]),
+                    probe_end_edges.size() > 0 ? probe_end_edges[0] - probe_first_beat + 1 : -1, probe_gaps));
+      if (req_filled[r])
+        fail($sformatf("resident cluster %0d was fetched again", ids[i]));
+      expect_edges("hit request to first beat", probe_first_beat - req_cycle[r], HIT_TO_BEAT);
+      expect_edges("gaps in a resident cluster", probe_gaps, 0);
+    end
+
+    // Measure back-to-back resident clusters
+    say("back-to-back resident clusters");
+    probe_start(ids[0]);
+    for (int round = 0; round < 3; round++)
+      foreach (ids[i])
+        send(ids[i]);
+    wait_until_idle("back-to-back resident clusters");
+    probe_armed = 1'b0;
+    begin
+      string gaps;
+      gaps = "";
+      for (int k = 1; k < probe_end_edges.size(); k++) begin
+        gaps = {gaps, $sformatf(" %0d", probe_end_edges[k] - probe_end_edges[k-1])};
+        expect_edges($sformatf("interval before end %0d of back-to-back clusters", k),
+                     probe_end_edges[k] - probe_end_edges[k-1], CLUSTER_CYCLES);
+      end
+      say($sformatf("back-to-back: %0d ends, %0d gaps between beats, intervals:%s", probe_end_edges.size(), probe_gaps, gaps));
+      expect_edges("clusters ended back to back", probe_end_edges.size(), 3 * ids.size());
+      expect_edges("gaps between back-to-back beats", probe_gaps, 0);
+    end
+
+    // Measure clusters rejected at their header, alone and back to back
+    say("latency of clusters rejected at their header");
+    ids.delete();
+    for (int k = 3; k <= 6; k++)
+      ids.push_back(fresh_id(pool[k][0]));
+    foreach (ids[i])
+      send(ids[i]);
+    wait_until_idle("bad headers made resident");
+    foreach (ids[i]) begin
+      int r;
+      probe_start(ids[i]);
+      send(ids[i]);
+      wait_until_idle("a bad header alone");
+      probe_armed = 1'b0;
+      r = req_count - 1;
+      say($sformatf("bad header on cluster %0d: error beat %0d edges after the request", ids[i], probe_first_beat - req_cycle[r]));
+      expect_edges("hit request to error beat", probe_first_beat - req_cycle[r], HEADER_HIT_TO_BEAT);
+    end
+    probe_start(ids[0]);
+    for (int round = 0; round < 3; round++)
+      foreach (ids[i])
+        send(ids[i]);
+    wait_until_idle("bad headers back to back");
+    probe_armed = 1'b0;
+    begin
+      string gaps;
+      gaps = "";
+      for (int k = 1; k < probe_end_edges.size(); k++) begin
+        gaps = {gaps, $sformatf(" %0d", probe_end_edges[k] - probe_end_edges[k-1])};
+        expect_edges($sformatf("interval before error beat %0d of back-to-back bad headers", k),
+                     probe_end_edges[k] - probe_end_edges[k-1], HEADER_INTERVAL);
+      end
+      say($sformatf("bad headers back to back: %0d error beats, intervals:%s", probe_end_edges.size(), gaps));
+      expect_edges("bad headers ended back to back", probe_end_edges.size(), 3 * ids.size());
+    end
+
+    if (latency_errors > 0)
+      fail($sformatf("%0d latencies differ from the stated ones", latency_errors));
+    check_counters("after the latency cases");
+  endtask
+
   task automatic test_review_cases();
     string only;
     only = "all";
@@ -2974,6 +3166,8 @@ module tcd_tb;
     l1.latency_min = 3;
     l1.latency_max = 3;
     power_up();
+    if (only == "all" || only == "latency")
+      review_latency();
     if (only == "all" || only == "counter")
       review_counter_past();
     if (only == "all" || only == "output")
