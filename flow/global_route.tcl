@@ -10,7 +10,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/8_congestion.rpt -verbose
+# With GRT_ALLOW_CONGESTION, a few overflowing edges are left to the
+# detailed router, which has room to resolve them locally
+set options {}
+if {$::env(GRT_ALLOW_CONGESTION)} {
+  lappend options -allow_congestion
+}
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/8_congestion.rpt -verbose {*}$options
 puts "global route: routed, [expr {[clock seconds] - $::flow_start}] s"
 estimate_parasitics -global_routing
 report_stage 8_1_routed
