@@ -9,7 +9,7 @@ YOSYS    := yosys
 
 B := $(BUILD_DIR)
 
-.PHONY: all synth floorplan place cts global-route route final ci-flow check-floorplan clean-flow sources signoff FORCE
+.PHONY: all synth floorplan place cts global-route route final eco ci-flow check-floorplan clean-flow sources signoff FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -21,6 +21,7 @@ cts: $(B)/7_cts.odb
 global-route: $(B)/8_global_route.odb
 route: $(B)/9_route.odb
 final: $(B)/10_final.odb $(B)/10_final.gds
+eco: $(B)/11_eco.odb $(B)/11_eco.gds
 
 $(B)/.dirs:
 	mkdir -p $(B)/logs $(B)/reports
@@ -71,6 +72,7 @@ STAMP_VARS_8_global_route := $(STAMP_VARS_COMMON) MIN_ROUTING_LAYER MAX_ROUTING_
   GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_REPAIR_TNS SETUP_MARGIN HOLD_MARGIN
 STAMP_VARS_9_route        := $(STAMP_VARS_COMMON) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 STAMP_VARS_10_final       := $(STAMP_VARS_COMMON) FILL_CELLS GDS_FILES
+STAMP_VARS_11_eco         := $(STAMP_VARS_COMMON) FILL_CELLS GDS_FILES ECO_SETUP_MARGIN ECO_CLOCK_SLEW CTS_SIZES HOLD_MARGIN
 
 # Synthesis
 $(B)/1_synth.stamp: $(RTL_FILES) design.json flow/synth.tcl
@@ -141,14 +143,24 @@ $(B)/10_final.odb: $(B)/10_final.stamp $(B)/9_route.odb
 $(B)/10_final.gds: $(B)/10_final.odb
 	@test -f $@ || { echo "flow: $@ is missing, remove $(B)/10_final.done and run make final again"; false; }
 
+# Timing ECO on the routed layout: resize on the failing paths, route the
+# touched nets again, fill, GDS and picture
+$(B)/11_eco.stamp: $(B)/10_final.stamp flow/eco.tcl flow/clock_slew.tcl scripts/layout_picture.py $(STAGE_SETUP) $(SDC_FUNC)
+$(B)/11_eco.odb: $(B)/11_eco.stamp $(B)/10_final.odb
+	$(call run_stage,11_eco,$(OPENROAD) -log $(B)/logs/11_eco.log flow/eco.tcl && $(call stream_gds,11_eco) && \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(B)/11_eco.gds $(B)/layout.png)
+$(B)/11_eco.gds: $(B)/11_eco.odb
+	@test -f $@ || { echo "flow: $@ is missing, remove $(B)/11_eco.done and run make eco again"; false; }
+
 # Stream out from the DEF's own folder, because the technology file's LEF
 # paths count from there and a DEF read from elsewhere loses its vias
-STREAM_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-  --output $(B)/10_final.lyt --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(B) && \
-  (cd $(B) && $(KLAYOUT) -rd design_name=$(DESIGN_NAME) -rd in_def=10_final.def \
-  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=10_final.gds -rd tech_file=10_final.lyt \
-  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/10_final_gds.log 2>&1) && \
-  grep -E "ERROR|WARNING|All LEF" $(B)/logs/10_final_gds.log && echo "flow: wrote $(B)/10_final.gds"
+stream_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --output $(B)/$(1).lyt --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(B) && \
+  (cd $(B) && $(KLAYOUT) -rd design_name=$(DESIGN_NAME) -rd in_def=$(1).def \
+  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(1).gds -rd tech_file=$(1).lyt \
+  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/$(1)_gds.log 2>&1) && \
+  grep -E "ERROR|WARNING|All LEF" $(B)/logs/$(1)_gds.log && echo "flow: wrote $(B)/$(1).gds"
+STREAM_GDS = $(call stream_gds,10_final)
 
 # Floorplan and scan targets on the placed design, or on the CI placement
 # with CHECK_DB=$(B)/4_ci_place.odb PLACEMENT=global

@@ -135,11 +135,13 @@ named by their ``+test`` argument.
      - High
      - The passing-bus band is on the north edge, and the lane sits among the
        bumps, its far corner 61.0 um from a VDD bump instead of 95.0 um
-       (about 15 mV in the same model). The mesh is to be weighted toward
-       VDD over the lane, with via stacks at 5 um pitch or less there; the
-       current grid is still even.
-     - Sign-off IR run at each floorplan change, with the drop map, and the
-       per-rail figure at 1.25 times peak load. Not yet run.
+       (about 15 mV in the same model). The grid is even, with via stacks
+       every 4.8 um. The pilot layout still dropped 23 to 24 mV at the
+       vertex-store macros, so the M7 straps are 0.544 um wide and the
+       macros' M5 and M6 straps 0.216 and 0.544 um.
+     - Sign-off IR runs ``pilot_route`` (3.29% and 3.46%) and
+       ``first_signoff`` (2.03% VDD and 2.04% VSS at peak, 2.55% at 1.25
+       times peak), with the drop map ``runs/ir_drop.png``.
    * - DR-12
      - A 40 um band kept for the passing bus is only 6% used. The rest of
        the core then starts at 62% instead of 47%, and at about 67 to 72%

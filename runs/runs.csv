@@ -11,3 +11,13 @@ first_placement,repair_design,-474.2,-994000.5,-11.7,,,15951,
 first_placement,place_no_setup_repair,-483.6,-995515.3,-11.7,,,15951,64647
 first_placement,place,-28.6,-12270.5,-11.7,,,15976,64660
 first_global_route,global_route,,,,0,,15976,64660
+pilot_route,cts,-26.5,-8400,9.4,,,,
+pilot_route,global_route,-40.1,-49300,5.8,0,,,
+pilot_route,route,-27.2,-14500,0.3,,0,,
+pilot_route,signoff,-27.2,,-4.6,,0,10492,
+first_signoff,synth,,,,,,,64868
+first_signoff,place,-11.8,-119.0,29.0,,,16228,
+first_signoff,cts,0.3,0,13.6,,,,
+first_signoff,global_route,-5.6,-28.1,14.8,0,,17772,
+first_signoff,route,-12.8,-16.4,8.1,,0,17772,
+first_signoff,signoff,-12.8,-16.4,8.1,,0,11170,85890

@@ -9,79 +9,87 @@ from its west edge to its east edge in exactly two cycles. It is built flat in
 ASAP7 at 1.1 GHz as the level `hendaye_tcd`, with one decode lane
 (`LANES = 1`, chosen from the first synthesis count) and seven SRAM macros.
 
-![Placed layout: cache macros west, vertex store in the lane, passing-bus rank fences north](runs/placed_layout.png)
+![Routed layout](runs/routed_layout.png)
 
-Placed layout of run `first_placement` (`scripts/dump_placement.tcl` and
-`scripts/draw_picture.py`): cache cells orange, lane flops blue,
-passing-bus ranks green, macros purple, unnamed logic grey.
+Routed layout of run `first_signoff` (`scripts/layout_picture.py`, M3 to
+M7). The drop map of the same run is `runs/ir_drop.png` and the congestion
+map of its global route `runs/congestion_map.png`.
 
 The specification is in `doc/` (start at `doc/index.rst`): the cluster format,
-the ports and registers, the units, the design review table and the
-integration notes.
+the ports, registers and latencies, the units, the design review table and
+the integration notes.
+
+## RTL freeze
+
+The RTL is frozen at commit 6002aa4: any later RTL change needs a reason from
+a report, a review case or a failing test. At freeze, synthesis gives
+64,868 cells (12,008 scan flops), and the layout of run
+`first_signoff` holds 85,890 placed cells (fill, tap and decap aside) and
+7 macros in a die of 215.352 x 154.440 um (33,259 um2; core 213.192 x
+152.280 um, 32,465 um2) at 46.7% utilization at the floorplan
+(`runs/first_signoff.rst`).
 
 ## Targets and results
 
-Figures come from the commit named below each table and from the run named in
-each row. Figures that rest on the SRAMs' typical-only views are estimates.
+Figures come from the run named in each row, on the commit named at the
+end. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput per lane | 124 to 130 cycles per cluster | 124 | bench `+test=workload` |
 | Peak-load window | at least 150 cycles | 155 cycles (6179.8 to 6319.9 ns) | bench `+test=workload` |
-| Lane count | placed count nearest 50,000 | `LANES = 1`: 64,660 placed instances (two lanes: 106,409 cells after synthesis alone) | `first_placement`, `first_synthesis` (`runs/lanes.rst`) |
-| Setup at SS, 1.1 GHz, placed, ideal clocks | WNS no worse than -45 ps at this stage | WNS -28.6 ps, TNS -12.3 ns | `first_placement` |
-| Topology decoder loop (DR-13) | inside 909 ps | +2.5 ps slack, placed | `first_placement` |
-| Starting utilization | 47% | 47.0% | `first_placement` floorplan |
-| SLVT share | at most 25% of cells | 2.5% | `first_placement` |
-| Scan | 32 chains | 32 chains of 373 to 374 flops | `first_placement` |
-| Global route before the clock tree | no overflow | 0 overflow, 44% peak usage (M2) | `first_global_route` |
-| Setup and hold at SS and FF, routed | slack 0 | not yet run | |
-| Static IR drop per rail at 1.25 x peak | 3% (2.4% at peak) | not yet run | |
-| Shift mode at 200 MHz | closed | not yet run | |
-| Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), control 90% (18 of 20) | CI `signoff --only mutants` |
+| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | -12.8 ps at SS on 2 endpoints (pending); TT +117.8, FF +169.1 ps | `first_signoff` |
+| Hold at SS, TT, FF, both modes | slack 0 | +8.1 ps worst (FF) | `first_signoff` |
+| Shift mode at 200 MHz | closed | setup +2,351 ps, hold +8.1 ps | `first_signoff` |
+| Clock-pin slew at TT | at most 60 ps | 71.3 ps at 2 of 12,010 pins (pending) | `first_signoff` |
+| aclk against clk insertion at SS | within 30 ps | aclk 12.8 ps ahead | `first_signoff` (`make check-clock-insertion`) |
+| Port registers against the mean arrival | within 5% of the period | port skew 35.1 ps | `first_signoff` |
+| Static IR drop per rail at 1.25 x peak | 3% (2.4% at peak) | 2.54% VDD, 2.55% VSS (2.03% and 2.04% at peak) | `first_signoff` |
+| Peak-load power | reported | 100.08 mW: cells 39.91, SRAMs 52.57, passing bus 7.61 | `first_signoff` |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS clean, 0 router violations | `first_signoff` |
+| Equivalence and RTL comparison | proved | both pass; the RTL comparison rests one point of 38,779 on random cycles | `first_signoff` |
+| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `first_signoff` |
+| SLVT share | at most 25% of cells | 0.7% | `first_signoff` |
+| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `first_signoff` (`make check-scan`) |
+| Placed cells | about 50,000 | 85,890 (64,660 at the first placement) | `first_signoff`, `first_placement` |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `first_signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `first_signoff` |
 
-Placed timing has ideal clocks; the SRAM timing rests on their typical-only
-views with a 10% derate, so every timing figure here is an estimate until
-sign-off on the routed layout.
+This is one level, so there is no flat timing across a hierarchy to run.
 
 ## What is closed
 
-- Specification, reference model and 128 generated cases (`model/`,
-  `tests/cases/`); `python3 model/check_model.py` checks the model.
-- RTL of every unit at full size (`rtl/`), one lane.
-- Self-checking testbench of ten runs (`tb/`), passing `signoff run
-  signoff/hendaye_tcd.toml --only lock,design,bench`, and a four-state reset
-  check (`tests/xcheck/run.sh`).
+- Specification, reference model and 144 generated cases (`model/`,
+  `tests/cases/`), with the latencies at the ports and both review rounds
+  in the review table (DR-1 to DR-19).
+- RTL of every unit at full size (`rtl/`), one lane, frozen.
+- Self-checking testbench of twelve runs (`tb/`); coverage and mutants pass.
 - Constraints for the `func` and `shift` modes (`constraints/`).
-- Flow from synthesis through placement (`Makefile`, `flow/`), with scan flops
-  stitched into 32 chains, the floorplan, the power grid fed at the bumps, and
-  a floorplan and scan check (`scripts/check_floorplan.tcl`).
-- `signoff run --early` passes on the CI placement.
+- Flow from synthesis to GDS (`Makefile`, `flow/`): scan stitched into 32
+  chains, clock trees from the clock muxes with the SRAM clock pins on the
+  register tree, the M7 to M9 grid fed at the bumps, global and detailed
+  route, fill and GDS, each stage rerun only when its inputs change.
+- A full sign-off run on the routed layout in both modes (`first_signoff`),
+  with DRC, LVS, routing, IR drop, power, equivalence and gate simulation
+  passing, and the project's own checks (`make signoff-checks`) passing.
 
 ## What is open
 
-Every open item stands in `signoff/pending` or `tb/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure.
 
-- Mutants: 25 of 30 caught over all modules (83% against 85%), listed in
-  `signoff/pending`. Of the five survivors, two show no port-visible effect
-  that could be found with one lane (round-robin priority, `req_ready`
-  margin), one is timing only with the committed clusters, and two appear
-  to change nothing that reaches an output; a better test is still open.
-- Placement: the recorded placement started from global placement without
-  its timing loop, as `make place` now does; 1,224 endpoints miss by up to
-  28.6 ps, mostly the tester-ready path into the shifting output FIFO (a
-  pointer FIFO would remove it), the aligner's header pins, the dequantizer's
-  first stage and a counter carry. Hold waits for the clock tree.
-- No congestion map is drawn yet: the first global route had no overflow,
-  so the router wrote none (`runs/first_global_route.rst`).
-- The passing-bus rank fences are 16.4 um wide, not the plan's 6 to 8 um,
-  because the global placer counts part of each fence as unusable
-  (`runs/ci_flow.rst`).
+- Setup at SS misses by 12.8 ps on two endpoints of the slot table's
+  victim choice; four pins miss the slew limit by 2.4 ps; two clock pins
+  of the cache tree reach 71.3 ps at TT. The timing ECO stage
+  (`flow/eco.tcl`, `make eco`) is written for these and has not yet been
+  through sign-off.
+- `runs/signoff.csv` is not recorded yet, so the `record` check fails.
+- The placed count is 85,890, far above the planned 50,000: the tree stage
+  adds 8,511 hold buffers at its 20 ps margin.
+- The clock-slew repair exists twice, in the tree stage and in
+  `flow/clock_slew.tcl` for the ECO.
 - One lane gives one triangle per cycle for the block, where the
   requirements describe two with the planned two lanes.
-- Clock tree, routing, ECO, sign-off timing, power, IR drop, DRC and LVS have
-  not been run. The hand-off views are not built yet.
-- Coverage is judged from RTL freeze on and has not been run.
+- The hand-off views (LEF, Liberty, netlist, SPEF, SDC) are not built.
 
 ## Building and testing
 
@@ -92,15 +100,18 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: model check, bench and mutants, four-state check, flow to global placement with its gates and the floorplan check, and `signoff --early` |
-| `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/` |
-| `make check-floorplan` | Floorplan and scan targets on the placed design |
+| `make ci` | The test command: model check, bench, mutants and coverage, four-state check, flow to global placement with its gates and the floorplan check, and `signoff --early` |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | Flow stages into `build/flow/`; each reruns only when the content of its inputs changes |
+| `make signoff` | Every stage, then `signoff run signoff/hendaye_tcd.toml` and the project's own checks (`make signoff-checks`) |
+| `make checks-selftest` | Runs each of the project's own checks on a bad input, which must fail |
+| `make sources` | Copies the bump feed points of the power grid step into the sign-off configuration |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` |
 
 `build/` may be a link to a scratch folder; every result is rebuilt from the
-committed files.
+committed files. This is one level, so there is no flat timing across a
+hierarchy to run.
 
-The bench and mutant figures come from commit 330d764; CI passed on a clean
-clone of 5e49ae6 in 10 min 4 s. The placement figures come from run
-`first_placement`, whose scripts are those of commit 1ad8c1a with global
-placement run without its timing loop, as `make place` now does.
+The RTL is that of commit 6002aa4; the figures of `first_signoff` come from
+the flow of commit 52bc785, and the sign-off run and own checks were made
+on that layout with the configuration of this commit. CI passed on a clean
+clone of 52bc785 in 10 min 41 s.
