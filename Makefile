@@ -12,7 +12,7 @@ B := $(BUILD_DIR)
 .PHONY: all synth floorplan place cts global-route route final eco ci-flow check-floorplan clean-flow sources signoff FORCE
 .DELETE_ON_ERROR:
 
-all: final
+all: eco
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/3_pdn.odb
@@ -72,7 +72,7 @@ STAMP_VARS_8_global_route := $(STAMP_VARS_COMMON) MIN_ROUTING_LAYER MAX_ROUTING_
   GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_REPAIR_TNS SETUP_MARGIN HOLD_MARGIN
 STAMP_VARS_9_route        := $(STAMP_VARS_COMMON) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 STAMP_VARS_10_final       := $(STAMP_VARS_COMMON) FILL_CELLS GDS_FILES
-STAMP_VARS_11_eco         := $(STAMP_VARS_COMMON) FILL_CELLS GDS_FILES ECO_SETUP_MARGIN ECO_CLOCK_SLEW CTS_SIZES HOLD_MARGIN
+STAMP_VARS_11_eco         := $(STAMP_VARS_COMMON) FILL_CELLS GDS_FILES ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_DATA_SLEW
 
 # Synthesis
 $(B)/1_synth.stamp: $(RTL_FILES) design.json flow/synth.tcl
@@ -143,9 +143,9 @@ $(B)/10_final.odb: $(B)/10_final.stamp $(B)/9_route.odb
 $(B)/10_final.gds: $(B)/10_final.odb
 	@test -f $@ || { echo "flow: $@ is missing, remove $(B)/10_final.done and run make final again"; false; }
 
-# Timing ECO on the routed layout: resize on the failing paths, route the
-# touched nets again, fill, GDS and picture
-$(B)/11_eco.stamp: $(B)/10_final.stamp flow/eco.tcl flow/clock_slew.tcl scripts/layout_picture.py $(STAGE_SETUP) $(SDC_FUNC)
+# Timing ECO on the routed layout: swap cells to SLVT on the failing paths,
+# then GDS and picture
+$(B)/11_eco.stamp: $(B)/10_final.stamp flow/eco.tcl scripts/layout_picture.py $(STAGE_SETUP) $(SDC_FUNC)
 $(B)/11_eco.odb: $(B)/11_eco.stamp $(B)/10_final.odb
 	$(call run_stage,11_eco,$(OPENROAD) -log $(B)/logs/11_eco.log flow/eco.tcl && $(call stream_gds,11_eco) && \
 	  $(PYTHON_EXE) scripts/layout_picture.py $(B)/11_eco.gds $(B)/layout.png)
@@ -187,7 +187,7 @@ sources: $(B)/3_pdn.odb
 
 # Every stage from the committed files, the sign-off run and the project's
 # own checks. The committed feed points must be this floorplan's.
-signoff: $(B)/10_final.odb $(B)/10_final.gds
+signoff: $(B)/11_eco.odb $(B)/11_eco.gds
 	@sed 1,2d signoff/hendaye_tcd.sources.toml > $(B)/sources.committed
 	@sed 1d $(B)/power_sources.toml | cmp -s - $(B)/sources.committed || \
 	  { echo "signoff: signoff/hendaye_tcd.sources.toml is not this floorplan's, run make sources"; exit 1; }

@@ -1,9 +1,9 @@
 # Project checks of the final design, included by the Makefile
 
 CHECKS_OUT    ?= build/checks
-FINAL_DB      ?= $(BUILD_DIR)/10_final.odb
+FINAL_DB      ?= $(BUILD_DIR)/11_eco.odb
 # Set empty to extract parasitics from the routed database instead
-FINAL_SPEF    ?= $(BUILD_DIR)/10_final.spef
+FINAL_SPEF    ?= $(BUILD_DIR)/11_eco.spef
 # Leave at the default to write the netlist from FINAL_DB
 SCAN_NETLIST  ?= $(CHECKS_OUT)/final.v
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN_NAME)

@@ -102,11 +102,12 @@ GPL_TIMING_DRIVEN         := 0
 GPL_ROUTABILITY_DRIVEN    := 0
 export SETUP_MARGIN       := 0
 export HOLD_MARGIN        := 20
-# setup margin of the timing ECO on the routed layout
+# Timing ECO on the routed layout: setup margin, and slew limits at SS for
+# data and clock pins. Routed clock pins read about 1.13 times their TT
+# slew at SS, and sign-off allows 60 ps at TT and Liberty's 320 ps.
 export ECO_SETUP_MARGIN   := 10
-# clock-pin slew limit of the ECO at SS; the routed clock pins read about
-# 1.13 times their TT slew there, and sign-off allows 60 ps at TT
 export ECO_CLOCK_SLEW     := 62
+export ECO_DATA_SLEW      := 315
 
 # clock tree, LVT buffers. The slew limit holds at the slow corner on
 # placement estimates; routing added about a third in the pilot.

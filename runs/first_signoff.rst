@@ -79,10 +79,9 @@ drop, power, DRC, LVS and routing). These failed::
 
 The unread data bit is CONTROL bit 9, which has no function with one lane;
 it is now listed, and the structure check passes on the same layout. The
-slew, setup and clock-slew misses stand in ``signoff/pending`` and are the
-work of the timing ECO stage (``flow/eco.tcl``, ``make eco``), which
-repairs slew, upsizes the clock leaves over 62 ps at SS, resizes the two
-setup paths and routes the touched nets again.
+slew, setup and clock-slew misses were left to the timing ECO stage
+(``flow/eco.tcl``, ``make eco``, run ``timing_eco``), which closed setup
+and data slew; the clock-pin slew stays open.
 
 ========================================= ============================
 Figure                                    ``first_signoff``

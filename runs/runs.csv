@@ -21,3 +21,4 @@ first_signoff,cts,0.3,0,13.6,,,,
 first_signoff,global_route,-5.6,-28.1,14.8,0,,17772,
 first_signoff,route,-12.8,-16.4,8.1,,0,17772,
 first_signoff,signoff,-12.8,-16.4,8.1,,0,11170,85890
+timing_eco,eco,10.4,0,7.0,,0,11170,85890

@@ -9,8 +9,8 @@ flow = "flow"
 
 [files]
 synth = "build/$flow/1_synth.v"
-odb = "build/$flow/10_final.odb"
-gds = "build/$flow/10_final.gds"
+odb = "build/$flow/11_eco.odb"
+gds = "build/$flow/11_eco.gds"
 
 # timing modes
 [[mode]]
