@@ -113,4 +113,4 @@ hierarchy to run.
 The RTL is that of commit 6002aa4. The figures of `first_signoff` come from
 the flow of commit 52bc785 with the configuration of 857c5d3, and those of
 `timing_eco` from the ECO stage and configuration of the commit that adds
-`runs/timing_eco.rst`. CI passed on a clean clone of 857c5d3 in 9 min 12 s.
+`runs/timing_eco.rst`. CI passed on a clean clone of ac066bb in 9 min 56 s.
