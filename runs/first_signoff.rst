@@ -77,8 +77,8 @@ drop, power, DRC, LVS and routing). These failed::
    fail slew/func/TT: 71.264 ps (at most 60), u_cluster_cache.line_data[509]_reg/CLK; 2 of 12010 pins over
    error run: runs/signoff.csv has no row for hendaye_tcd: run once with --record, and commit it
 
-The unread data bit is CONTROL bit 9, which has no function with one lane;
-it is now listed, and the structure check passes on the same layout. The
+Data bit 9 reaches no register bit in this netlist; it is now listed, and
+the structure check passes on the same layout. The
 slew, setup and clock-slew misses were left to the timing ECO stage
 (``flow/eco.tcl``, ``make eco``, run ``timing_eco``), which closed setup
 and data slew; the clock-pin slew stays open.
@@ -98,8 +98,8 @@ Wire length, vias                         622,788 um, 863,906
 Router violations, DRC violations         0, 0
 ========================================= ============================
 
-The project's own checks on the same layout (``make signoff-checks``)
-passed: a pattern through all 32 chains of 375 to 376 flops, the four-state
+Each target of ``make signoff-checks``, run one by one on the same
+layout, passed: a pattern through all 32 chains of 375 to 376 flops, the four-state
 start with the gate enables at 0, SLVT 0.7% of 85,890 cells, 46.7% and
 1.400 at the floorplan, aclk 12.8 ps ahead of clk at SS, no clock-path slew
 limit in the constraints, and the drop at 1.25 times peak load of 2.54%

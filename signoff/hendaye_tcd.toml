@@ -71,4 +71,4 @@ names = ["s_axi_wdata[2]", "s_axi_wdata[9]", "s_axi_wdata[3]", "s_axi_wdata[4]",
   "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
   "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
   "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
-reason = "no register has a writable bit there, so those data bits and the upper byte strobes are not read (CONTROL bit 9 is unused with one lane)"
+reason = "with one lane no register has a writable bit there, so those data bits and the upper byte strobes are not read"

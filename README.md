@@ -73,8 +73,9 @@ This is one level, so there is no flat timing across a hierarchy to run.
 - Full sign-off runs on the routed layout in both modes (`first_signoff`,
   then `timing_eco` after the threshold-swap ECO stage), with timing,
   electrical, DRC, LVS, routing, IR drop, power, equivalence and gate
-  simulation passing, and the project's own checks (`make signoff-checks`)
-  passing. `runs/signoff.csv` holds the figures recorded by the run on `11_eco`.
+  simulation passing, and each target of `make signoff-checks` run one by
+  one and passing on both layouts (the four-state check, which reads only
+  the RTL, on the first). `runs/signoff.csv` holds the figures recorded by the run on `11_eco`.
 
 ## What is open
 
@@ -107,10 +108,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` |
 
 `build/` may be a link to a scratch folder; every result is rebuilt from the
-committed files. This is one level, so there is no flat timing across a
-hierarchy to run.
+committed files.
 
 The RTL is that of commit 6002aa4. The figures of `first_signoff` come from
 the flow of commit 52bc785 with the configuration of 857c5d3, and those of
-`timing_eco` from the ECO stage and configuration of the commit that adds
-`runs/timing_eco.rst`. CI passed on a clean clone of ac066bb in 9 min 56 s.
+`timing_eco` from the ECO stage and configuration of commit ac066bb. CI passed on a clean clone of ac066bb in 9 min 56 s.
