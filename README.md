@@ -112,4 +112,4 @@ committed files.
 
 The RTL is that of commit 6002aa4. The figures of `first_signoff` come from
 the flow of commit 52bc785 with the configuration of 857c5d3, and those of
-`timing_eco` from the ECO stage and configuration of commit ac066bb. CI passed on a clean clone of ac066bb in 9 min 56 s.
+`timing_eco` from the ECO stage and configuration of commit ac066bb. CI passed on a clean clone of 9dba2c1 in 8 min 48 s.
