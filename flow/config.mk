@@ -2,7 +2,9 @@
 
 export DESIGN_NAME := hendaye_tcd
 export BUILD_DIR   := build/flow
-export NUM_CORES   := 4
+# Threads of every stage, pinned, since routing repeats exactly only at a
+# fixed count
+export NUM_CORES   := 7
 
 # kit
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -101,7 +103,17 @@ export MAX_FANOUT         := 16
 GPL_TIMING_DRIVEN         := 0
 GPL_ROUTABILITY_DRIVEN    := 0
 export SETUP_MARGIN       := 0
-export HOLD_MARGIN        := 20
+# Hold margins. At a 20 ps margin everywhere, the run of the frozen netlist
+# placed 16,686 hold buffers, 11,459 of them on the scan hops between
+# neighbouring flops; without their buffers only 758 of the 11,976 hops
+# would read under 5 ps at FF on the routed layout, and 8,456 under 20 ps.
+# The worst hold read 6.7 ps lower at sign-off than after global route in
+# that run, and 10.4 ps lower in the pilot. Hold is therefore repaired to
+# zero on placement estimates at the tree stage, and to 10 ps after global
+# route (functional mode) and at the tree stage in shift mode, whose paths
+# are the short scan hops.
+export HOLD_MARGIN_TREE   := 0
+export HOLD_MARGIN        := 10
 # Timing ECO on the routed layout: setup margin, and slew limits at SS for
 # data and clock pins. Routed clock pins read about 1.13 times their TT
 # slew at SS, and sign-off allows 60 ps at TT and Liberty's 320 ps.
@@ -118,6 +130,8 @@ export CTS_CLUSTER_SIZE     := 10
 export CTS_CLUSTER_DIAMETER := 20
 export CTS_SIZES            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
+# Each SRAM clock pin's own buffer, at the pin
+export SRAM_CLOCK_BUFFER    := BUFx12f_ASAP7_75t_L
 # The pilot's clk tree lost 45 ps of insertion at SS from placement estimates
 # to extraction and its aclk tree 4 ps, so aclk is set that much earlier
 export ACLK_LEAD            := 40

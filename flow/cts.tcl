@@ -54,9 +54,36 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -repair_clock_nets -apply_ndr none
 puts "cts: trees built, [expr {[clock seconds] - $::flow_start}] s"
 
-# Hang each SRAM clock pin on its register's leaf net
+# Give each SRAM clock pin a buffer of its own at the pin. A pin loads 25 fF
+# and lies up to 70 um from the registers of its clock net, so hung on a
+# leaf net it slowed that leaf's clock pins past the slew limit. The buffer
+# takes its input from the net that feeds the leaf buffer of the nearest
+# register, so the SRAM is clocked one buffer after that net, as the
+# register is.
+set dbu [$block getDbUnitsPerMicron]
+set index 0
 foreach {iterm register} $macro_pins {
-  $iterm connect [$register getNet]
+  set feed [$register getNet]
+  foreach other [$feed getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+      if {[lsearch $::env(CTS_SIZES) [[$driver getMaster] getName]] >= 0} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            set feed [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  $iterm connect $feed
+  lassign [$iterm getAvgXY] found x y
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -load_pins [list $pin] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
+  puts "cts: [[$iterm getInst] getName] clocked by sram_clock_buffer_$index from [$feed getName]"
+  incr index
 }
 
 # Legalize the tree buffers, then time with propagated clocks
@@ -181,7 +208,10 @@ report_stage 7_cts_tree
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 estimate_parasitics -placement
 report_stage 7_cts_setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
+# Hold is repaired here only to zero on placement estimates, so that the
+# large misses get buffers while there is room. The margin waits for the
+# global route, whose estimate is close to the routed figure.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_TREE) -max_utilization 80 -max_buffer_percent 20
 puts "cts: repairs done, [expr {[clock seconds] - $::flow_start}] s"
 
 # Legalize the repair buffers

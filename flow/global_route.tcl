@@ -24,7 +24,9 @@ report_stage 8_1_routed
 # Repair slew and timing against the routed wires where they fail, then
 # legalize and route the changed nets again. The repairs run outside the
 # incremental route, which stopped with GRT-0229 when they ran inside it.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# Hold is repaired to the full margin here, and the tree stage left it at
+# zero, so the repair runs whenever hold is under the margin.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $::env(HOLD_MARGIN) * 1e-12} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) -max_utilization 80
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
