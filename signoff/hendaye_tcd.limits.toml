@@ -95,3 +95,10 @@ macro_mw.fakeregfile_128x64 = 2.0
 figure = "bench_cluster_cycles"
 min = 124
 max = 130
+
+# Outline of the frozen netlist at the 47% starting utilization, 1.4 times as
+# wide as tall: 215.352 x 154.440 um, 33,259 um2. It stays within 1% of that.
+[[goal]]
+figure = "die_area_um2"
+min = 32900
+max = 33600
