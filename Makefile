@@ -73,7 +73,8 @@ STAMP_VARS_8_global_route := $(STAMP_VARS_COMMON) MIN_ROUTING_LAYER MAX_ROUTING_
   GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_REPAIR_TNS SETUP_MARGIN HOLD_MARGIN
 STAMP_VARS_9_route        := $(STAMP_VARS_COMMON) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 STAMP_VARS_10_final       := $(STAMP_VARS_COMMON) FILL_CELLS GDS_FILES
-STAMP_VARS_11_eco         := $(STAMP_VARS_COMMON) FILL_CELLS GDS_FILES ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_DATA_SLEW
+STAMP_VARS_11_eco         := $(STAMP_VARS_COMMON) FILL_CELLS GDS_FILES ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_DATA_SLEW \
+  ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 # Synthesis
 $(B)/1_synth.stamp: $(RTL_FILES) design.json flow/synth.tcl
@@ -119,10 +120,11 @@ $(B)/7_cts.odb: $(B)/7_cts.stamp $(B)/6_place.odb
 	  $(OPENROAD) -log $(B)/logs/7_cts_shift.log flow/cts_shift.tcl)
 
 # Global route, its repairs and the congestion map
-$(B)/8_global_route.stamp: $(B)/7_cts.stamp flow/global_route.tcl scripts/congestion_map.tcl \
-  scripts/draw_picture.py $(STAGE_SETUP) $(SDC_FUNC)
+$(B)/8_global_route.stamp: $(B)/7_cts.stamp flow/global_route.tcl flow/global_route_shift.tcl \
+  scripts/congestion_map.tcl scripts/draw_picture.py $(STAGE_SETUP) $(SDC_FUNC) $(SDC_SHIFT)
 $(B)/8_global_route.odb: $(B)/8_global_route.stamp $(B)/7_cts.odb
 	$(call run_stage,8_global_route,$(OPENROAD) -log $(B)/logs/8_global_route.log flow/global_route.tcl && \
+	  $(OPENROAD) -log $(B)/logs/8_global_route_shift.log flow/global_route_shift.tcl && \
 	  python3 scripts/draw_picture.py congestion $(B)/8_global_route.usage $(B)/congestion_map.png)
 
 # Detailed route
@@ -145,10 +147,12 @@ $(B)/10_final.gds: $(B)/10_final.odb
 	@test -f $@ || { echo "flow: $@ is missing, remove $(B)/10_final.done and run make final again"; false; }
 
 # Timing ECO on the routed layout: swap cells to SLVT on the failing paths,
-# then GDS and picture
-$(B)/11_eco.stamp: $(B)/10_final.stamp flow/eco.tcl scripts/layout_picture.py $(STAGE_SETUP) $(SDC_FUNC)
+# repair hold misses in both modes with routed buffers, then GDS and picture
+$(B)/11_eco.stamp: $(B)/10_final.stamp flow/eco.tcl flow/eco_shift.tcl flow/eco_hold.tcl scripts/layout_picture.py \
+  $(STAGE_SETUP) $(SDC_FUNC) $(SDC_SHIFT)
 $(B)/11_eco.odb: $(B)/11_eco.stamp $(B)/10_final.odb
-	$(call run_stage,11_eco,$(OPENROAD) -log $(B)/logs/11_eco.log flow/eco.tcl && $(call stream_gds,11_eco) && \
+	$(call run_stage,11_eco,$(OPENROAD) -log $(B)/logs/11_eco.log flow/eco.tcl && \
+	  $(OPENROAD) -log $(B)/logs/11_eco_shift.log flow/eco_shift.tcl && $(call stream_gds,11_eco) && \
 	  $(PYTHON_EXE) scripts/layout_picture.py $(B)/11_eco.gds $(B)/layout.png)
 $(B)/11_eco.gds: $(B)/11_eco.odb
 	@test -f $@ || { echo "flow: $@ is missing, remove $(B)/11_eco.done and run make eco again"; false; }

@@ -120,6 +120,9 @@ export HOLD_MARGIN        := 10
 export ECO_SETUP_MARGIN   := 10
 export ECO_CLOCK_SLEW     := 62
 export ECO_DATA_SLEW      := 315
+# Hold margin of the ECO stage on the routed, extracted layout, where the
+# flow's timing reads as sign-off's
+export ECO_HOLD_MARGIN    := 2
 
 # clock tree, LVT buffers. The slew limit holds at the slow corner on
 # placement estimates; routing added about a third in the pilot.

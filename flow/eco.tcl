@@ -73,16 +73,15 @@ puts "eco: $count slew drivers to SLVT"
 puts "eco: [dict size $swapped] cells swapped in all"
 report_stage 11_eco_swapped
 
+# Repair functional hold misses with routed buffers
+source flow/eco_hold.tcl
+repair_routed_hold 11_eco_hold
+
 write_def $build/11_eco.def
 write_stage 11_eco
 
 # Time the changed layout, extracted again, at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/11_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/11_eco.spef
-}
+extract_stage 11_eco
 check_constrained eco
 report_clock_tree 11_eco
 report_stage 11_eco

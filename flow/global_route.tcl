@@ -37,30 +37,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $::env(HOLD_M
   report_stage 8_2_repaired
 }
 
-# Check and repair antennas where the technology LEF gives antenna rules.
-# The ASAP7 LEF gives none, and the check then only costs time.
-set rules 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer hasDefaultAntennaRule]} {
-    incr rules
-  }
-}
-if {!$rules} {
-  puts "global route: no antenna rules in the technology LEF, no antenna repair"
-} elseif {[check_antennas -report_file $build/reports/8_antenna.rpt]} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  check_antennas -report_file $build/reports/8_antenna_repaired.rpt
-}
-
-check_placement -verbose
-global_connect
-check_supplies global_route
 check_constrained global_route
-report_clock_tree 8_global_route
-report_stage 8_global_route
-write_guides $build/8_global_route.guide
-write_stage 8_global_route
-
-# Write the routing usage of every tile for the congestion map
-set congestion_file $build/8_global_route.usage
-source scripts/congestion_map.tcl
+report_clock_tree 8_1_global_route
+report_stage 8_1_global_route
+write_stage 8_1_global_route
