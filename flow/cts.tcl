@@ -57,22 +57,28 @@ puts "cts: trees built, [expr {[clock seconds] - $::flow_start}] s"
 # Give each SRAM clock pin a buffer of its own at the pin. A pin loads 25 fF
 # and lies up to 70 um from the registers of its clock net, so hung on a
 # leaf net it slowed that leaf's clock pins past the slew limit. The buffer
-# takes its input from the net that feeds the leaf buffer of the nearest
-# register, so the SRAM is clocked one buffer after that net, as the
-# register is.
+# takes its input SRAM_CLOCK_LEVELS tree levels above the nearest register.
+# Clocked 20 to 30 ps after its registers, as it was on a leaf, the SRAM
+# needed about four hold buffers at each input for its 50 ps hold time,
+# and its read paths had the least setup slack of the vertex store, while
+# the paths into it had 84 ps or more to spare.
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach {iterm register} $macro_pins {
   set feed [$register getNet]
-  foreach other [$feed getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
-      if {[lsearch $::env(CTS_SIZES) [[$driver getMaster] getName]] >= 0} {
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal]} {
-            set feed [$input getNet]
-          }
-        }
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set driver ""
+    foreach other [$feed getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch $::env(CTS_SIZES) [[$driver getMaster] getName]] < 0} {
+      break
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set feed [$input getNet]
       }
     }
   }
