@@ -3,6 +3,7 @@
 include flow/config.mk
 include ci.mk
 include checks.mk
+include reports.mk
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 YOSYS    := yosys
@@ -147,8 +148,9 @@ $(B)/10_final.gds: $(B)/10_final.odb
 	@test -f $@ || { echo "flow: $@ is missing, remove $(B)/10_final.done and run make final again"; false; }
 
 # Timing ECO on the routed layout: swap cells to SLVT on the failing paths,
-# repair hold misses in both modes with routed buffers, then GDS and picture
-$(B)/11_eco.stamp: $(B)/10_final.stamp flow/eco.tcl flow/eco_shift.tcl flow/eco_hold.tcl scripts/layout_picture.py \
+# repair what is left in both modes with routed buffers and resized cells,
+# then GDS and picture
+$(B)/11_eco.stamp: $(B)/10_final.stamp flow/eco.tcl flow/eco_shift.tcl flow/eco_repair.tcl scripts/layout_picture.py \
   $(STAGE_SETUP) $(SDC_FUNC) $(SDC_SHIFT)
 $(B)/11_eco.odb: $(B)/11_eco.stamp $(B)/10_final.odb
 	$(call run_stage,11_eco,$(OPENROAD) -log $(B)/logs/11_eco.log flow/eco.tcl && \

@@ -37,6 +37,8 @@ export SC_LEFS  := $(foreach vt,$(VT_FLAVOURS) R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)
 
 export SS_LIBS := $(call corner_libs,SS,$(VT_FLAVOURS)) $(call driver_lib,SS) $(MACRO_LIBS)
 export FF_LIBS := $(call corner_libs,FF,$(VT_FLAVOURS)) $(call driver_lib,FF) $(MACRO_LIBS)
+# typical corner, for the views and reports after sign-off
+export TT_LIBS := $(call corner_libs,TT,$(VT_FLAVOURS)) $(call driver_lib,TT) $(MACRO_LIBS)
 
 # synthesis, SS corner, primary flavour only
 export SYNTH_LIBS    := $(call corner_libs,SS,$(firstword $(VT_FLAVOURS)))
@@ -98,9 +100,12 @@ export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS) R,FILLER_ASAP7_75t_$(vt) FILLER
 # left out of the CI placement
 export PLACE_DENSITY      := 0.60
 export MAX_FANOUT         := 16
-# The recorded first placement started from the placement without the
-# timing loop; the timing-driven one has not yet been taken through repair
-GPL_TIMING_DRIVEN         := 0
+# The timing-driven loop was judged against the plain placement on the same
+# netlist and scripts (runs closure_plain and closure): at detailed placement
+# WNS -2.0 ps and TNS -12.2 ps against -11.8 and -119.0, after global route
+# and its repair +0.4 ps and a hold of +2.6 ps at FF against -0.3 and -3.7,
+# with 17 setup buffers against 43, and no overflow in either
+GPL_TIMING_DRIVEN         := 1
 GPL_ROUTABILITY_DRIVEN    := 0
 export SETUP_MARGIN       := 0
 # Hold margins. At a 20 ps margin everywhere, the run of the frozen netlist
