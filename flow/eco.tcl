@@ -73,9 +73,9 @@ puts "eco: $count slew drivers to SLVT"
 puts "eco: [dict size $swapped] cells swapped in all"
 report_stage 11_eco_swapped
 
-# Repair functional hold misses with routed buffers
-source flow/eco_hold.tcl
-repair_routed_hold 11_eco_hold
+# Repair what the swaps left, with routed buffers and resized cells
+source flow/eco_repair.tcl
+repair_routed 11_eco_repair {setup hold}
 
 write_def $build/11_eco.def
 write_stage 11_eco

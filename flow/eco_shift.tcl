@@ -1,6 +1,6 @@
 # Hold check and repair in scan shift on the routed layout
 source flow/setup.tcl
-source flow/eco_hold.tcl
+source flow/eco_repair.tcl
 read_stage 11_eco
 set_parasitics_and_dont_use
 set ::clock_tree_built 1
@@ -14,7 +14,7 @@ unset_case_analysis [get_ports scan_en]
 report_stage 11_eco_shift_start
 
 # Write the layout again only when buffers went in
-if {[repair_routed_hold 11_eco_shift_hold]} {
+if {[repair_routed 11_eco_shift_repair hold]} {
   write_def $build/11_eco.def
   write_stage 11_eco
   extract_stage 11_eco
