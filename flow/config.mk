@@ -80,6 +80,8 @@ export TAP_DISTANCE  := 25
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export MIN_CLOCK_LAYER   := M4
+# Detailed-route threads, fewer than the other stages' for memory
+export ROUTE_THREADS     := 4
 
 # Global-route capacity kept free on every routing layer, and the share of
 # failing endpoints that the repair after global route works on

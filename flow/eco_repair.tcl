@@ -74,7 +74,9 @@ proc repair_routed {stage kinds} {
   puts "$stage: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
+  set_thread_count $::env(NUM_CORES)
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect

@@ -8,7 +8,11 @@ if {![grt::have_routes]} {
   error "route: the database holds no global route"
 }
 
-# Route on the global route's guides, M2 to M7
+# Route on the global route's guides, M2 to M7, on fewer threads. At 7
+# threads the router grew from 15 to 47.5 GB in its fifth optimization
+# iteration, while it worked on the last M3 spacing markers at the grid's
+# via stacks, and the kernel stopped it for want of memory.
+set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $build/reports/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
