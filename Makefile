@@ -3,12 +3,14 @@
 include flow/config.mk
 include ci.mk
 include checks.mk
-include reports.mk
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 YOSYS    := yosys
 
 B := $(BUILD_DIR)
+
+include reports.mk
+include views.mk
 
 .PHONY: all synth floorplan place cts global-route route final eco ci-flow check-floorplan clean-flow sources signoff FORCE
 .DELETE_ON_ERROR:
@@ -192,11 +194,13 @@ sources: $(B)/3_pdn.odb
 	  echo "# and 'make sources' copies it here, where the sign-off configuration includes it"; \
 	  sed 1d $(B)/power_sources.toml; } > signoff/hendaye_tcd.sources.toml
 
-# Every stage from the committed files, the sign-off run and the project's
-# own checks. The committed feed points must be this floorplan's.
+# Every stage from the committed files, the sign-off run, the project's own
+# checks and the hand-off views. The committed feed points must be this
+# floorplan's.
 signoff: $(B)/11_eco.odb $(B)/11_eco.gds
 	@sed 1,2d signoff/hendaye_tcd.sources.toml > $(B)/sources.committed
 	@sed 1d $(B)/power_sources.toml | cmp -s - $(B)/sources.committed || \
 	  { echo "signoff: signoff/hendaye_tcd.sources.toml is not this floorplan's, run make sources"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory views check-views
