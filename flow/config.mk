@@ -158,4 +158,7 @@ export M7_WIDTH   := 0.544
 export MACRO_M5_WIDTH := 0.216
 export MACRO_M6_WIDTH := 0.544
 export M8_WIDTH   := 1.2
+# Cut columns of each via stack from the rails to M7. Each stack carries
+# about 12 uA at peak load (143 mA over some 12,000 stacks a net, estimate)
+export STACK_CUT_COLUMNS := 2
 export M9_WIDTH   := 1.2

@@ -23,8 +23,12 @@ foreach layer {M7 M8 M9} {
     -spacing [expr {$pitch / 2 - $width}] -offset [expr {$pitch / 4 - $width / 2}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
-# Space the stacks' M6 to M7 cuts, because the kit's default arrays break the deck's cut spacing
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# Space the stacks' M6 to M7 cuts, because the kit's default arrays break the
+# deck's cut spacing. Keep each stack to a few cut columns: a full-width
+# stack put a 0.5 um bar across M3 at every rail crossing, and the last M3
+# spacing markers of detailed routing sat at those bars, where the router
+# outgrew the machine's memory.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns $::env(STACK_CUT_COLUMNS)
 add_pdn_connect -grid core -layers {M7 M8}
 # Space the M8 to M9 cuts, which the GDS writer otherwise merges into illegal wires
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
