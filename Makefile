@@ -196,11 +196,12 @@ sources: $(B)/3_pdn.odb
 
 # Every stage from the committed files, the sign-off run, the project's own
 # checks and the hand-off views. The committed feed points must be this
-# floorplan's.
+# floorplan's. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change
+# that moves the figures.
 signoff: $(B)/11_eco.odb $(B)/11_eco.gds
 	@sed 1,2d signoff/hendaye_tcd.sources.toml > $(B)/sources.committed
 	@sed 1d $(B)/power_sources.toml | cmp -s - $(B)/sources.committed || \
 	  { echo "signoff: signoff/hendaye_tcd.sources.toml is not this floorplan's, run make sources"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory views check-views
