@@ -54,17 +54,22 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -repair_clock_nets -apply_ndr none
 puts "cts: trees built, [expr {[clock seconds] - $::flow_start}] s"
 
-# Give each SRAM clock pin a buffer of its own at the pin. A pin loads 25 fF
-# and lies up to 70 um from the registers of its clock net, so hung on a
-# leaf net it slowed that leaf's clock pins past the slew limit. The buffer
-# takes its input SRAM_CLOCK_LEVELS tree levels above the nearest register.
-# Clocked 20 to 30 ps after its registers, as it was on a leaf, the SRAM
-# needed about four hold buffers at each input for its 50 ps hold time,
-# and its read paths had the least setup slack of the vertex store, while
-# the paths into it had 84 ps or more to spare.
+# Give each SRAM a clock buffer of its own for its clock pins. A pin
+# loads 25 fF and lies up to 70 um from the registers of its clock net, so
+# hung on a leaf net it slowed that leaf's clock pins past the slew limit.
+# The buffer takes its input SRAM_CLOCK_LEVELS tree levels above the
+# nearest register. Clocked 20 to 30 ps after its registers, as it was on a
+# leaf, the SRAM needed about four hold buffers at each input for its 50 ps
+# hold time, and its read paths had the least setup slack of the vertex
+# store, while the paths into it had 84 ps or more to spare.
 set dbu [$block getDbUnitsPerMicron]
-set index 0
+set sram_pins [dict create]
 foreach {iterm register} $macro_pins {
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm $register
+}
+set index 0
+dict for {name pairs} $sram_pins {
+  lassign $pairs first register
   set feed [$register getNet]
   for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
     set driver ""
@@ -82,13 +87,29 @@ foreach {iterm register} $macro_pins {
       }
     }
   }
-  $iterm connect $feed
-  lassign [$iterm getAvgXY] found x y
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  insert_buffer -load_pins [list $pin] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+
+  # Place the buffer at the tree buffer that drives its input, among the
+  # registers, and let its output wire run to the SRAM. Two such buffers
+  # placed at the pins, on the rows beside a vertex-store macro's corner
+  # where the rails end at the macro, read 18.1 mV of VSS drop against
+  # 16.8 mV allowed.
+  set pins {}
+  foreach {iterm register} $pairs {
+    $iterm connect $feed
+    lappend pins [sta::find_pin $name/[[$iterm getMTerm] getName]]
+  }
+  lassign [$first getAvgXY] found x y
+  foreach other [$feed getITerms] {
+    if {[$other isOutputSignal]} {
+      lassign [$other getAvgXY] found x y
+    }
+  }
+  set dx 0
+  set dy 0
+  insert_buffer -load_pins $pins -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+    -location [list [expr {double($x + $dx) / $dbu}] [expr {double($y + $dy) / $dbu}]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
-  puts "cts: [[$iterm getInst] getName] clocked by sram_clock_buffer_$index from [$feed getName]"
+  puts "cts: $name clocked by sram_clock_buffer_$index from [$feed getName]"
   incr index
 }
 
