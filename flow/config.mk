@@ -141,9 +141,10 @@ export CTS_CLUSTER_DIAMETER := 20
 export CTS_SIZES            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
 # Each SRAM's own clock buffer, fed two levels above the nearest register's
-# leaf and placed at the tree buffer that drives it
+# leaf and placed 6 um out from the SRAM's pin edge
 export SRAM_CLOCK_BUFFER    := BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS    := 2
+export SRAM_CLOCK_OFFSET    := 6.0
 # The pilot's clk tree lost 45 ps of insertion at SS from placement estimates
 # to extraction and its aclk tree 4 ps, so aclk is set that much earlier
 export ACLK_LEAD            := 40

@@ -54,7 +54,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -repair_clock_nets -apply_ndr none
 puts "cts: trees built, [expr {[clock seconds] - $::flow_start}] s"
 
-# Give each SRAM a clock buffer of its own for its clock pins. A pin
+# Give each SRAM a clock buffer of its own beside its clock pins. A pin
 # loads 25 fF and lies up to 70 um from the registers of its clock net, so
 # hung on a leaf net it slowed that leaf's clock pins past the slew limit.
 # The buffer takes its input SRAM_CLOCK_LEVELS tree levels above the
@@ -88,24 +88,25 @@ dict for {name pairs} $sram_pins {
     }
   }
 
-  # Place the buffer at the tree buffer that drives its input, among the
-  # registers, and let its output wire run to the SRAM. Two such buffers
-  # placed at the pins, on the rows beside a vertex-store macro's corner
-  # where the rails end at the macro, read 18.1 mV of VSS drop against
-  # 16.8 mV allowed.
+  # Place the buffer SRAM_CLOCK_OFFSET out from the pin edge, so that the
+  # pins' load stays on a short wire. Two such buffers placed at the pins,
+  # on the rows beside a vertex-store macro's corner where the rails end at
+  # the macro, read 18.1 mV of VSS drop against 16.8 mV allowed, and one
+  # placed at the tree buffer that feeds it left a cache macro's clock pin
+  # at 239 ps of slew.
   set pins {}
   foreach {iterm register} $pairs {
     $iterm connect $feed
     lappend pins [sta::find_pin $name/[[$iterm getMTerm] getName]]
   }
   lassign [$first getAvgXY] found x y
-  foreach other [$feed getITerms] {
-    if {[$other isOutputSignal]} {
-      lassign [$other getAvgXY] found x y
-    }
-  }
-  set dx 0
-  set dy 0
+  set box [[$first getInst] getBBox]
+  set offset [expr {$::env(SRAM_CLOCK_OFFSET) * $dbu}]
+  set edges [list [expr {$x - [$box xMin]}] [expr {-$offset}] 0 \
+    [expr {[$box xMax] - $x}] $offset 0 \
+    [expr {$y - [$box yMin]}] 0 [expr {-$offset}] \
+    [expr {[$box yMax] - $y}] 0 $offset]
+  lassign [lsort -real -index 0 -stride 3 $edges] distance dx dy
   insert_buffer -load_pins $pins -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
     -location [list [expr {double($x + $dx) / $dbu}] [expr {double($y + $dy) / $dbu}]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
