@@ -64,6 +64,7 @@ puts "cts: trees built, [expr {[clock seconds] - $::flow_start}] s"
 # store, while the paths into it had 84 ps or more to spare.
 set dbu [$block getDbUnitsPerMicron]
 set sram_pins [dict create]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 foreach {iterm register} $macro_pins {
   dict lappend sram_pins [[$iterm getInst] getName] $iterm $register
 }
@@ -88,12 +89,12 @@ dict for {name pairs} $sram_pins {
     }
   }
 
-  # Place the buffer SRAM_CLOCK_OFFSET out from the pin edge, so that the
-  # pins' load stays on a short wire. Two such buffers placed at the pins,
-  # on the rows beside a vertex-store macro's corner where the rails end at
-  # the macro, read 18.1 mV of VSS drop against 16.8 mV allowed, and one
-  # placed at the tree buffer that feeds it left a cache macro's clock pin
-  # at 239 ps of slew.
+  # Place the buffer SRAM_CLOCK_OFFSET out from the nearest edge whose way
+  # out is clear of other macros, so that the pins' load stays on a short
+  # wire. Two such buffers placed at the pins, on the rows beside a
+  # vertex-store macro's corner where the rails end at the macro, read
+  # 18.1 mV of VSS drop against 16.8 mV allowed, and one placed at the tree
+  # buffer that feeds it left a cache macro's clock pin at 239 ps of slew.
   set pins {}
   foreach {iterm register} $pairs {
     $iterm connect $feed
@@ -106,7 +107,19 @@ dict for {name pairs} $sram_pins {
     [expr {[$box xMax] - $x}] $offset 0 \
     [expr {$y - [$box yMin]}] 0 [expr {-$offset}] \
     [expr {[$box yMax] - $y}] 0 $offset]
-  lassign [lsort -real -index 0 -stride 3 $edges] distance dx dy
+  foreach {distance dx dy} [lsort -real -index 0 -stride 3 $edges] {
+    set clear 1
+    foreach macro $macros {
+      set other [$macro getBBox]
+      if {$x + $dx > [$other xMin] - $dbu && $x + $dx < [$other xMax] + $dbu &&
+          $y + $dy > [$other yMin] - $dbu && $y + $dy < [$other yMax] + $dbu} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
   insert_buffer -load_pins $pins -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
     -location [list [expr {double($x + $dx) / $dbu}] [expr {double($y + $dy) / $dbu}]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
