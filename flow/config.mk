@@ -140,6 +140,9 @@ export CTS_CLUSTER_SIZE     := 10
 export CTS_CLUSTER_DIAMETER := 20
 export CTS_SIZES            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
+# Port registers clocked more than this before the port registers' mean
+# arrival at SS get a delay buffer; sign-off allows 45.5 ps after routing
+export PORT_SKEW_MARGIN     := 30
 # Each SRAM's own clock buffer, fed two levels above the nearest register's
 # leaf and placed 6 um out from the SRAM's pin edge
 export SRAM_CLOCK_BUFFER    := BUFx12f_ASAP7_75t_L

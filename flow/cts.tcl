@@ -238,6 +238,52 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree 7_cts_balanced
 
+# Delay the clk port registers that the tree clocks more than
+# PORT_SKEW_MARGIN before the mean over the port registers at SS. Sign-off
+# holds each port register within 5% of the period (45.5 ps) of that mean,
+# and one register of the release run read 45.6 ps early once routed.
+proc port_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![dict exists $::port_register_names [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $times $clock SS]} {
+      dict set arrivals $pin [expr {[dict get $times $clock SS] * 1e12}]
+    }
+  }
+  return $arrivals
+}
+set delayed 0
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [port_arrivals clk]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set leaves [dict create]
+  dict for {pin arrival} $arrivals {
+    if {$mean - $arrival > $::env(PORT_SKEW_MARGIN)} {
+      dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+  }
+  if {![dict size $leaves]} {
+    break
+  }
+  dict for {net pins} $leaves {
+    set xs [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
+    set ys [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+    insert_buffer -load_pins $pins -buffer_cell $::env(CTS_DELAY_BUFFER) -location [list $x $y] \
+      -buffer_name port_delay_$delayed -net_name port_delay_net_$delayed
+    incr delayed
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: port skew round %d, mean %.1f ps, %d leaves delayed" $round $mean [dict size $leaves]]
+}
+report_clock_tree 7_cts_ports
+
 # Count port budgets from the mean arrival from now on
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
