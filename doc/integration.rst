@@ -5,34 +5,109 @@ Hendaye-TCD is a flat hard block, placed once in each ray-tracing core, 96
 times in the GPU. It sits between the traversal unit and the L1 on its west
 side and the core's intersection tester on its east side, with its AXI4-Lite
 slave, clocks and scan on the north edge. It is built with one decode lane
-(``LANES = 1``), and its outline is 214.596 x 153.900 um. The traversal
-unit's node-return bus crosses the block from west to east in two cycles.
+(``LANES = 1``), and its outline is 215.352 x 154.440 um (33,259 um2). The
+traversal unit's node-return bus crosses the block from west to east in two
+cycles.
+
+Unless a figure names another run, the figures below come from the sign-off
+run ``release`` of the routed block.
+
+Placement
+---------
+
+Place each instance unrotated (orientation N), with its lower-left corner
+20 um left of and 20 um below a VDD bump of the package's bump grid. The power
+grid is signed off only for that position, because in any other the bump pads
+no longer lie over the straps that they feed. Mirrored or rotated copies need
+the grid and the bump plan designed again, and they are not part of this
+release.
+
+The block uses every layer from M1 to M9. Signals route on M1 to M7, and the
+power grid fills M8 and M9, so the chip cannot route across the block. The
+passing bus is the chip's route through it.
 
 Views
 -----
 
-The repository's Makefile builds these views from a clean checkout with the
-installed tools.
+``make views`` builds these files into ``build/views/`` from the signed-off
+layout, and ``make signoff`` builds and checks them after the sign-off run.
+``make views`` also writes ``manifest.csv`` beside them, with each file's
+size and SHA-256 checksum and the commit and run that made it.
 
-================= ============== ================================================================
-View              Format         Contents
-================= ============== ================================================================
-Layout            GDS            The routed block, M1 to M9
-Abstract          LEF            Outline, signal pins with their layers, supply pins, obstructions
-Timing model      Liberty        The block's ports at the sign-off corners (SS for setup, SS and
-                                 FF for hold)
-Netlist           Verilog        The final netlist, scan chains included
-Parasitics        SPEF           Parasitics extracted from the final layout
-Constraints       SDC            The ``func`` and ``shift`` modes, as signed off
-================= ============== ================================================================
+============================= ============== ==============================================================
+File                          Format         Contents
+============================= ============== ==============================================================
+``hendaye_tcd.gds``           GDS            The filled, signed-off layout, M1 to M9
+``hendaye_tcd.lef``           LEF            Outline, every signal pin on its layer with its shape, the M9
+                                             straps as the ``VDD`` (``USE POWER``) and ``VSS`` (``USE
+                                             GROUND``) pins, and an obstruction over each layer the block uses
+``hendaye_tcd.v``             Verilog        Final netlist for simulation and timing, without fill and taps
+``hendaye_tcd_pg.v``          Verilog        Final netlist with supply pins and every cell, for chip-level LVS
+``hendaye_tcd.spef``          SPEF           Parasitics of the final extraction
+``hendaye_tcd_CORNER.lib``    Liberty        ``func`` timing model at SS, TT or FF, late arcs (for setup)
+``hendaye_tcd_CORNER_early``  Liberty        ``func`` timing model, early arcs (for hold)
+``.lib``
+``hendaye_tcd_shift_CORNER``  Liberty        The same pair for ``shift``
+``[_early].lib``
+``hendaye_tcd_MODE_CORNER``   SDC            The ``func`` and ``shift`` constraints as signed off, with the
+``.sdc``                                     port budgets resolved to numbers at each corner
+============================= ============== ==============================================================
 
-The block uses all layers from M1 to M9. Signals route on M1 to M7 and the
-power grid fills M8 and M9. The chip therefore cannot route across the block,
-and the passing bus is its route through it.
+The timing models are written from the routed, extracted layout, one corner a
+session, with the block's 5% derates (10% on the SRAMs) included in their
+setup and hold arcs. Their clock-to-output arcs carry no derate, so apply your
+chip's own derates to the model instance for those. Each model is
+characterized from ideal input transitions with no output load, and your
+tools apply the real drive and load. Each clock pin carries its insertion
+delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+``make check-views`` places each model in a wrapper with one register on each
+side of every interface and the constraints' port budgets, and compares the
+boundary slack with the flat block's at each corner.
+
+The comparison of run ``release``, worst boundary slack in ps, the flat
+block first and the model after it, at SS:
+
+=================== ======== ================= =================
+Interface           Side     Setup             Hold
+=================== ======== ================= =================
+Request and L1      in       39.2 / 39.2       16.8 / 16.8
+Request and L1      out      114.2 / 112.7     130.3 / 131.5
+Passing bus         in       180.8 / 180.8     18.7 / 18.7
+Passing bus         out      164.2 / 162.2     131.0 / 132.3
+Tester              in       51.9 / 51.9       24.0 / 24.0
+Tester              out      104.7 / 102.9     74.4 / 75.5
+AXI4-Lite           in       360.9 / 360.9     28.8 / 28.8
+AXI4-Lite           out      743.9 / 742.3     83.5 / 84.6
+=================== ======== ================= =================
+
+At TT and FF, and in ``shift``, the model is within 1.5 ps of the flat
+block on every interface, and the check allows 5 ps.
 
 The SRAM macros are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``,
-which have only an abstract and a Liberty model. Figures that rest on their
-models are estimates.
+which have only an abstract and a typical-corner Liberty view. The block's
+timing at SS and FF uses that view with a 10% derate, so every figure that
+rests on the SRAMs (their paths, power and IR drop) is an estimate.
+
+Pin edges
+---------
+
+Pins sit on alternate tracks of their layers. Within each group they are
+spread evenly over the group's span, in bit order. ``make check-views`` reads
+every pin back from the abstract against this plan.
+
+=========== ===================================== ====== ========= =====================================
+Edge        Ports                                 Pins   Layers    Span
+=========== ===================================== ====== ========= =====================================
+West        ``pass_in``                           576    M4, M6    The north 40 um (the passing-bus band)
+West        ``req_*``, ``l1_*``                   602    M4, M6    Below the band
+East        ``pass_out``                          576    M4, M6    The north 40 um
+East        ``tst0_*``                            324    M4, M6    Lane 0, the upper half below the band
+East        ``tst1_*`` (tied off)                 324    M4, M6    The lower half
+North       AXI4-Lite, clocks, resets, scan       183    M5, M7    The middle third of the edge
+=========== ===================================== ====== ========= =====================================
+
+``pass_in[i]`` and ``pass_out[i]`` sit at the same height, so the traversal
+unit's bus runs straight through the block.
 
 Clocks
 ------
@@ -50,26 +125,47 @@ Pin              Frequency       What you must deliver
 between them have no synchronizer. The block's constraints assume that the
 rising edges of the two clocks are aligned at the pins. Any skew that you add
 between the two pins comes out of the slack of the paths between the two
-clocks, which the sign-off timing report lists. Inside the block the ``aclk``
-tree is built to the insertion delay of the ``clk`` tree within 30 ps at the
-slow corner, and the Liberty model gives both insertion delays. The block's
+clocks. Inside the block the ``aclk`` tree is delayed at its root so that its
+mean insertion follows the ``clk`` tree's within 30 ps at the slow corner. The
 constraints use 27 ps setup and 8 ps hold uncertainty on each clock.
+
+Your chip's clock tree must balance these insertion delays, from the pin to
+the registers' clock pins, measured on the routed, extracted block
+(``make reports``, ``scripts/report_clocks.tcl``):
+
+=========== ============== =========================== =========================== ===========================
+Mode        Clock          SS mean (min to max)        TT mean (min to max)        FF mean (min to max)
+=========== ============== =========================== =========================== ===========================
+``func``    ``clk``        396.0 ps (340.6 to 421.0)   290.1 ps (248.4 to 315.3)   231.5 ps (198.0 to 257.0)
+``func``    ``aclk``       406.4 ps (405.7 to 407.2)   297.1 ps (296.4 to 297.8)   232.2 ps (231.4 to 232.9)
+``shift``   ``scan_clk``   431.7 ps (376.1 to 474.7)   318.6 ps (276.8 to 343.7)   257.0 ps (223.5 to 282.5)
+=========== ============== =========================== =========================== ===========================
+
+The ranges include the SRAM clock pins, which the tree clocks before the
+registers on purpose (*Hendaye-TCD specification*, section *Clocks and
+modes*). The port budgets count from the mean over the port registers,
+which sign-off reads as 396.1 ps (``clk``) and 406.4 ps (``aclk``) at SS,
+290.1 and 297.1 ps at TT, and 231.5 and 232.2 ps at FF.
+
+Resets
+------
 
 Both resets are synchronous and active low, and each is timed against its own
 clock. Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``s_axi_aresetn``
-for at least 16 ``aclk`` cycles. *Interface*, section *Resets*, gives what the
-ports do during and after each reset.
+for at least 16 ``aclk`` cycles, with both clocks running. The order of the
+two resets is free: a core reset does not touch the AXI slave or ``CONTROL``,
+and an AXI reset does not disturb the core. *Interface*, section *Resets*,
+gives what the ports do during and after each reset.
 
 Port budgets
 ------------
 
 Each budget below is the input and output delay outside the block, measured
-from the clock edge at the block's pin. For an input, your logic must bring
-the signal to the pin within that delay. For an output, the block's signal
-reaches the pin at the period minus that delay, and the rest is yours. The
-block's constraints drive each input with a ``BUFx2_ASAP7_75t_R`` and load
-each output with 5 fF. With a weaker driver or a larger load, time the path
-again with the Liberty model.
+from the clock edge at the block's registers, which the constraints take as
+the mean clock arrival over the port registers. For an input, your logic must
+bring the signal to the pin within that delay. For an output, the block's
+signal reaches the pin at the period minus that delay, and the rest is yours.
+The hand-off constraints give the resolved numbers for each corner.
 
 =================== =========================== ============ ============== ========== ==========
 Interface           Ports                       Edge         Clock          Delay      Of period
@@ -83,29 +179,18 @@ Core reset          ``rst_n``                   North        ``clk``        364 
 Scan shift          all ports, in ``shift``     All          ``scan_clk``   2.0 ns     40%
 =================== =========================== ============ ============== ========== ==========
 
-The AXI4-Lite ports, ``s_axi_aresetn`` included, are timed against ``aclk`` at
-the pin. In ``func`` the ports ``scan_mode`` and ``scan_en`` are held at 0 and
-are not timed.
+The AXI4-Lite ports, ``s_axi_aresetn`` included, are timed against ``aclk``.
+In ``func`` the ports ``scan_mode`` and ``scan_en`` are held at 0 and are not
+timed.
 
-Pin edges
----------
-
-Pins sit on alternate tracks of their layers. Within each group they are
-spread evenly over the group's span, in bit order.
-
-=========== ===================================== ====== ========= =====================================
-Edge        Ports                                 Pins   Layers    Span
-=========== ===================================== ====== ========= =====================================
-West        ``pass_in``                           576    M4, M6    The north 40 um (the passing-bus band)
-West        ``req_*``, ``l1_*``                   602    M4, M6    Below the band
-East        ``pass_out``                          576    M4, M6    The north 40 um
-East        ``tst0_*``                            324    M4, M6    Lane 0, the upper half below the band
-East        ``tst1_*`` (tied off)                 324    M4, M6    The lower half
-North       AXI4-Lite, clocks, resets, scan       183    M5, M7    The middle third of the edge
-=========== ===================================== ====== ========= =====================================
-
-``pass_in[i]`` and ``pass_out[i]`` sit at the same height, and the traversal
-unit's bus runs straight through the block.
+The block's constraints drive each input with a ``BUFx2_ASAP7_75t_R`` and load
+each output with 5 fF, and the input hold checks are met with that driver's
+delay. The models, with ideal inputs, show the inputs' hold margin without
+it: in ``func`` the request and L1 inputs hold by 5.2 ps at FF and the passing
+bus inputs by 4.4 ps, and in ``shift``, where the budgets count from
+``scan_clk``, the AXI4-Lite inputs miss hold by up to 27.6 ps at SS. Drive each input from a register whose clock-to-output
+covers this, which any of the kit's flops does, or time the path with the
+early model.
 
 Tester ports
 ------------
@@ -120,65 +205,15 @@ Passing bus
 -----------
 
 In ``func``, ``pass_out`` equals ``pass_in`` of exactly two ``clk`` cycles
-earlier, in every cycle, whether or not either reset is asserted. The two
-register ranks stand inside the outline at one third and two thirds of its
-width. The wire from each pin to its rank lies inside the block and is timed
-with it. Add the two cycles to the latency of the node-return path. The ranks
-are not reset, and ``pass_out`` is unknown for the first two cycles after
-power-up.
+earlier, in every cycle, whether or not either reset is asserted: the two
+register ranks have no reset. Add the two cycles to the latency of the
+node-return path. The ranks stand inside the outline at one third and two
+thirds of its width, and the wire from each pin to its rank lies inside the
+block and is timed with it. ``pass_out`` is unknown for the first two cycles
+after power-up.
 
 The bus registers are on the scan chains. In ``shift``, ``pass_out`` carries
 scan data and does not follow ``pass_in``.
-
-Power connection
-----------------
-
-Supply enters only at the package's C4 bumps. They lie on a 50 um square pitch
-from (20, 20) um at the block's lower-left corner, VDD and VSS in a
-checkerboard, with the bump at (20, 20) um on VDD. Each bump lands on a 16 um
-square pad over the block's M9 straps of its net, and those points under the
-pads are the only supply connection. The bumps that feed the block are listed
-in *Hendaye-TCD specification*, section *Power grid and IR drop*.
-
-Place each instance unrotated, with its lower-left corner 20 um left of and
-20 um below a VDD bump. The grid is signed only for that position, because in
-any other the pads no longer lie over the straps that they feed.
-
-Peak-load power and IR drop
----------------------------
-
-Peak load is the lane emitting in each cycle while the cache fills in each
-cycle that the lane leaves free and the passing bus carries random data. The
-sign-off run measures it over the peak window of the testbench's workload run,
-with each ``fakeram_256x128`` counted at 4 mW and each ``fakeregfile_128x64``
-at 2 mW. None of the figures below is measured yet. *Hendaye-TCD
-specification*, section *Power grid and IR drop*, estimates about 100 mW in
-all, of which 22 mW are the seven macros.
-
-=============================================== ========================
-Share of peak-load power                        Power
-=============================================== ========================
-Standard cells, passing bus excluded            not yet measured
-SRAM macros (seven)                             not yet measured
-Passing bus (registers, repeaters, their clock) not yet measured
-Total                                           not yet measured
-=============================================== ========================
-
-The limit is 3% per rail at 1.25 times peak-load power, which is 2.4% at peak
-load because static drop is linear in current. At the typical supply of
-0.70 V that is 16.8 mV at peak load and 21 mV at 1.25 times peak load.
-
-========== ======================= ======================= ====================
-Rail       Limit at peak load      Drop at peak load       Drop at 1.25 times
-========== ======================= ======================= ====================
-VDD        16.8 mV (2.4%)          not yet measured        not yet measured
-VSS        16.8 mV (2.4%)          not yet measured        not yet measured
-========== ======================= ======================= ====================
-
-The block's drop is measured from the bump pads down. The drops of the
-package and of the chip's supply to the bumps add to it. Your budget for
-those levels is what remains of your chip's total once the block's 3% is
-taken.
 
 Scan
 ----
@@ -193,10 +228,94 @@ Port             Width  Use
 ``scan_out``     32     One output per chain
 ================ ====== ==========================================================
 
-The block has 32 chains of about equal length. All registers are on the
-chains, and the SRAM macros are not. The flops have only an inverting output.
-The data therefore inverts at each flop, and the chain order and its
-inversions are those of the delivered netlist. Lockup latches stand where a chain passes between the
-``clk`` and ``aclk`` trees. Only shift is timed, at 200 MHz with 2.0 ns input
-and output delay. Capture through the functional paths is not signed off as
-a separate mode.
+The block has 32 chains of 375 or 376 flops (12,008 in all). All registers are on the chains,
+and the SRAM macros are not. The flops have only an inverting output, so the
+data inverts at each flop, and the chain order and its inversions are those
+of the delivered netlist. Lockup latches (``scan_lockup_*``) stand where a
+chain passes between the ``clk`` and ``aclk`` trees. Shift is timed at
+200 MHz with 2.0 ns input and output delay on ``scan_clk``, and the
+``shift`` models and constraints describe it. Capture through the functional
+paths is not signed off as a separate mode. Hold ``scan_mode`` static while
+any clock runs.
+
+Power grid
+----------
+
+Supply enters only at the package's C4 bumps. They lie on a 50 um square pitch
+from (20, 20) um at the block's lower-left corner, VDD and VSS in a
+checkerboard, with the bump at (20, 20) um on VDD. Twelve bumps have their
+16 um pad wholly inside the outline and feed the block:
+
+========== ============ ============ ============ ============
+y (um)     x = 20       x = 70       x = 120      x = 170
+========== ============ ============ ============ ============
+120        VDD          VSS          VDD          VSS
+70         VSS          VDD          VSS          VDD
+20         VDD          VSS          VDD          VSS
+========== ============ ============ ============ ============
+
+Each bump lands on the block's M9 straps of its net under its pad, and those
+points are the only supply connection. The sign-off feed points are the points
+on those straps under each pad, every 4 um along each strap
+(``signoff/hendaye_tcd.sources.toml``, written by the power grid step).
+
+The grid has M1 and M2 rails, vertical M7 straps 0.544 um wide, and an M8
+(horizontal) and M9 (vertical) mesh of 1.2 um straps, all at a 4.8 um pitch
+for each net. Via stacks join the M7 straps to the rails at every crossing,
+and each SRAM's M4 supply pins are strapped with M5 and M6. The grid is part
+of the signed-off block. Do not change or add to it, and connect to it only
+through the bumps.
+
+Peak-load power and IR drop
+---------------------------
+
+Peak load is the lane emitting in each cycle while the cache fills in each
+cycle that the lane leaves free and the passing bus carries random data. The
+sign-off run measures it over the peak window of the testbench's workload
+run, with each ``fakeram_256x128`` counted at 4 mW and each
+``fakeregfile_128x64`` at 2 mW when accessed in each cycle (estimates).
+
+=============================================== ========================
+Share of peak-load power                        Power
+=============================================== ========================
+Standard cells, passing bus excluded            38.58 mW (39.2%)
+SRAM macros (seven, estimate)                   52.56 mW (53.3%)
+Passing bus (4,591 cells: registers,            7.39 mW (7.5%)
+repeaters and their clock)
+Total                                           98.53 mW
+=============================================== ========================
+
+The limit is 3% per rail at 1.25 times peak-load power, which is 2.4% at peak
+load because static drop is linear in current. At the typical supply of
+0.70 V that is 16.8 mV at peak load and 21 mV at 1.25 times peak load. The
+grid is signed off on these figures:
+
+========== ======================= ======================= =======================
+Rail       Limit at peak load      Drop at peak load       Drop at 1.25 times
+========== ======================= ======================= =======================
+VDD        16.8 mV (2.4%)          14.2 mV (2.03%)         17.8 mV (2.54%)
+VSS        16.8 mV (2.4%)          18.1 mV (2.58%)         22.6 mV (3.23%)
+========== ======================= ======================= =======================
+
+The VSS figure misses the limit at one spot of run ``release``, the rows
+beside the third vertex-store macro where two SRAM clock buffers stood. The
+flow now places those buffers away from the macro edge, and the grid is not
+yet signed off with that change.
+
+The block's drop is measured from the bump pads down. The drops of the
+package and of the chip's supply to the bumps add to it. Your budget for
+those levels is what remains of your chip's total once the block's 3% is
+taken.
+
+Limits of the views
+-------------------
+
+- The SRAMs have typical views only. Their timing at SS and FF carries a 10%
+  derate, and their power is the views' figure, so these parts are estimates.
+- The timing models describe one placement of the block with its own grid and
+  the clocks' insertion delays above. They hold for the outline, pins and
+  budgets of this release only.
+- The models are characterized with ideal inputs and no output load. The
+  chip's tools add the real drive, load and the chip's derates on the
+  clock-to-output arcs.
+- One lane gives one triangle per cycle for the block.

@@ -22,3 +22,15 @@ first_signoff,global_route,-5.6,-28.1,14.8,0,,17772,
 first_signoff,route,-12.8,-16.4,8.1,,0,17772,
 first_signoff,signoff,-12.8,-16.4,8.1,,0,11170,85890
 timing_eco,eco,10.4,0,7.0,,0,11170,85890
+closure_plain,place,-11.8,-119.0,-12.6,,,,67452
+closure_plain,global_route,-0.3,-0.5,-3.7,0,,,75123
+closure,place,-2.0,-12.2,-11.4,,,,67433
+closure,global_route,0.4,0.0,2.6,0,,,74654
+closure,route,,,,,66,,74654
+route_trial,route,,,,,0,,74654
+release,place,-2.0,-12.2,-11.4,,,,67433
+release,cts,0.9,0.0,-0.5,,,,73946
+release,global_route,0.2,0.0,6.5,0,,,74647
+release,route,-0.7,-1.2,-3.1,,0,,74647
+release,eco,11.9,0.0,3.1,,0,,74648
+release,signoff,1.9,,3.1,,0,10338,74648

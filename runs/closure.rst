@@ -1,0 +1,251 @@
+Closure of the clock tree and hold repair
+=========================================
+
+Run ``timing_eco`` passed every sign-off check but the clock-pin slew at TT
+(69.6 ps against 60 at 2 of 12,010 pins), and its layout held 85,890 placed
+cells against a planned 75,000 or so. This record covers the runs that found
+the causes and the run ``closure`` that carries the fixes, made from a clean
+clone with an empty ``build/`` at 7 threads.
+
+Clock-pin slew
+--------------
+
+The failing pin ``u_cluster_cache.line_data[509]_reg/CLK`` sits on leaf net
+``clknet_leaf_26_clk_cache``. Read from the routed database of
+``timing_eco``, the leaf carried three flops and a dummy load next to its
+buffer, and two SRAM clock pins 70 um further south::
+
+   leaf net clknet_leaf_26_clk_cache
+     u_cluster_cache.u_ram.g_bank\[3\].u_sram.u_macro fakeram_256x128 clk 90.288 15.12
+     u_cluster_cache.u_ram.g_bank\[2\].u_sram.u_macro fakeram_256x128 clk 61.56 15.12
+     clkload113 INVx6_ASAP7_75t_R A 84.726 86.4
+     u_cluster_cache.line_data\[509\]_reg SDFHx1_ASAP7_75t_L CLK 82.728 92.88
+     u_cluster_cache.line_data\[511\]_reg SDFHx1_ASAP7_75t_L CLK 85.536 88.83
+     u_cluster_cache.line_data\[510\]_reg SDFHx1_ASAP7_75t_L CLK 85.59 76.14
+     clkbuf_leaf_26_clk_cache BUFx24_ASAP7_75t_SL Y 84.726 85.86
+
+The tree stage takes each SRAM clock pin off its net before the tree is
+built and hangs it afterwards on the leaf of the nearest register of the same
+clock net. The cache's registers all lie north of the macros, so two macro
+pins of 25 fF each (the Liberty view's ``capacitance : 0.025``) and about
+160 um of wire landed on one leaf, whose buffer was already the largest one.
+
+The tree stage now gives each SRAM clock pin a ``BUFx12f_ASAP7_75t_L`` of its
+own at the pin, fed two tree levels above the nearest register's leaf. No
+leaf carries a macro pin, and the worst clock-pin slew at the tree stage fell
+from 120.1 ps (68.0 ps after upsizing) to 44.4 ps at SS on placement
+estimates::
+
+   cts: u_cluster_cache.u_ram.g_bank\[2\].u_sram.u_macro clocked by sram_clock_buffer_8 from clknet_0_clk_cache
+   cts: u_cluster_cache.u_ram.g_bank\[3\].u_sram.u_macro clocked by sram_clock_buffer_9 from clknet_0_clk_cache
+   flow: 7_cts_built: worst clock pin slew 44.4 ps at g_lane[0].u_lane.u_aligner.window[0][106]_reg/CLK
+
+The level was chosen from the SRAM paths of ``timing_eco``
+(``scripts/report_sram_clocks.tcl``). Each SRAM was clocked 17 to 31 ps at FF
+after the registers that send to it, so its 50 ps hold time needed about four
+hold buffers on each input (3,147 buffers on 777 endpoints), while the paths
+into the SRAMs had 84 ps or more of setup slack at SS. The vertex store's read
+paths had the least setup slack of the three SRAM kinds (10.8 ps at SS). A
+clock taken earlier in the tree helps both the hold on the inputs and the
+setup of the read paths.
+
+Hold buffers and the placed count
+---------------------------------
+
+``timing_eco`` held 16,686 hold buffers. Each was attributed to the worst
+functional hold path through it at FF (``scripts/report_hold.tcl``):
+
+=============================== ============ =========== ==================
+Path group                      Hold buffers Endpoints   Worst hold (ps)
+=============================== ============ =========== ==================
+Scan hop (flop to next SI)      9,578        8,360       16.1
+Register to SRAM input          3,147        777         10.8
+Input, cluster request and L1   1,741        992         14.1
+Input, passing bus              1,039        576         14.5
+Register to register, clk       174          516         18.1
+Input, scan ports               95           29          22.0
+Input, AXI                      19           9           28.3
+clk to aclk and aclk to clk     7            209         31.1
+On no functional path (shift)   886
+=============================== ============ =========== ==================
+
+The scan hops are short local wires between neighbouring flops. Their
+worst paths at FF in ``shift`` on the routed layout, read with the delay of
+their hold buffers taken out, show what the hops need::
+
+   hops 11976
+   skew: mean 35.1 median 35.8     crpr: mean -31.9 median -33.1
+   with hold buffers 8360 buffers 10507
+   unbuffered slack < 0: 495
+   unbuffered slack < 5: 758
+   unbuffered slack < 10: 1396
+   unbuffered slack < 20: 8456
+
+The 20 ps hold margin of the tree stage, on top of the constraints' 8 ps
+hold uncertainty and 5% derates, put buffers on about 7,000 hops that met
+hold without them. The worst hold read 6.7 ps lower at sign-off than after
+global route in ``first_signoff``, and 10.4 ps lower in the pilot. Hold is
+now repaired to zero on placement estimates at the tree stage (functional
+mode), to 10 ps at the tree stage in shift, to 10 ps after global route in
+both modes (a second session times shift on the global route), and last in
+the ECO stage on the routed layout to 2 ps in both modes.
+
+Cells added by each stage in ``closure`` (``make reports``,
+``scripts/report_cells.tcl``; placed cells exclude fill, taps and macros):
+
+================== ======= ====== ====== ====== ======= ====== ======= ======
+Stage              Logic   Flops  Tree   Hold   Port    Repair Placed  Added
+                                  bufs   bufs   bufs    cells
+================== ======= ====== ====== ====== ======= ====== ======= ======
+Floorplan          47,170  12,010 0      0      0       0      59,180
+Global placement   47,138  12,014 0      0      0       0      59,152  -28
+Repair             47,138  12,014 0      0      2,214   6,067  67,433  8,281
+Tree, func hold    47,138  12,014 1,701  2,391  2,214   6,079  71,537  4,104
+Tree, shift hold   47,138  12,014 1,701  4,788  2,214   6,091  73,946  2,409
+Global route       47,138  12,014 1,701  5,485  2,214   6,095  74,647  701
+ECO                47,138  12,014 1,701  5,486  2,214   6,095  74,648  1
+================== ======= ====== ====== ====== ======= ====== ======= ======
+
+The table is from the release run (``release``), whose placement and tree
+match ``closure`` cell for cell. The scan stitching at global placement
+adds the four lockup latches, counted with the flops, and drops the 32 tie
+cells that held ``scan_out`` low. The
+tree stage of ``timing_eco`` added 13,325 hold buffers in functional mode
+and 2,764 in shift, and its layout held 90,749 cells with the taps, 85,890
+without. The release layout holds 74,648, within the planned 75,000.
+
+The hold buffers of the release layout, sorted as above:
+
+=============================== ========================= ==================
+Path group                      Hold buffers (endpoints)  Worst hold (ps)
+                                ``timing_eco`` → release  release, FF
+=============================== ========================= ==================
+Scan hop (flop to next SI)      9,578 (8,360) → 1,430     5.8
+                                (1,029)
+Input, cluster request and L1   1,741 (992) → 1,225       5.4
+                                (1,005)
+Input, passing bus              1,039 (576) → 1,074 (576) 5.2
+Register to SRAM input          3,147 (777) → 1,008 (373) 3.8
+Input, scan ports               95 (29) → 96 (29)         10.4
+Input, AXI                      19 (9) → 15 (9)           19.2
+Register to register, clk       174 (516) → 11 (21)       13.7
+clk and aclk                    7 (209) → 5 (5)           26.8
+On no functional path (shift)   886 → 622
+Total                           16,686 → 5,486
+=============================== ========================= ==================
+
+The inputs keep their buffers: their budgets put the data at the pin 0 ps
+after the mean clock arrival, so each port register whose clock arrives
+late needs the difference. The scan hops and the SRAM inputs lost most of
+theirs to the margin and the SRAM clocks.
+
+Placement with the timing-driven loop
+-------------------------------------
+
+Runs ``closure_plain`` and ``closure`` were made side by side from clean
+clones of the same scripts, the first without and the second with the
+timing-driven loop of global placement, and judged at placement and global
+route:
+
+=========================================== ================== ==================
+Figure                                      ``closure_plain``  ``closure``
+=========================================== ================== ==================
+Global placement, stage time                211 s              438 s
+After ``repair_design``, WNS / TNS at SS    -466.6 ps /        -386.8 ps /
+                                            -262.6 ns          -201.2 ns
+Setup repair buffers at placement           43                 17
+Detailed placement, WNS / TNS at SS         -11.8 / -119.0 ps  -2.0 / -12.2 ps
+Global route before repair, WNS / TNS       -46.1 ps /         -39.3 ps /
+                                            -8,676.9 ps        -5,042.1 ps
+Global route after repair, WNS at SS        -0.3 ps            +0.4 ps
+Global route after repair, hold at FF       -3.7 ps            +2.6 ps
+Overflow, wire length                       0, 733,322 um      0, 732,001 um
+Hold buffers at global route                5,934              5,482
+=========================================== ================== ==================
+
+The timing-driven placement is kept (``GPL_TIMING_DRIVEN = 1``), and
+``closure_plain`` was stopped after global route.
+
+Detailed route and the grid's via stacks
+----------------------------------------
+
+The detailed route of ``closure`` was stopped twice by the kernel for want
+of memory. On 7 threads the router grew from 15 to 47.5 GB in its fifth
+optimization iteration; on 4 threads its fifth iteration peaked at 18.5 GB,
+and the eighth grew from 13.7 GB past 41.7 GB in five minutes::
+
+   [INFO DRT-0195] Start 8th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 66.
+       elapsed time = 00:05:08, memory = 41715.70 (MB).
+   Killed
+   make: *** [Makefile:134: build/flow/9_route.odb] Error 137
+
+Every one of the last markers was an M3 spacing error or short between
+``VSS`` and a signal, and 52 of the 58 signal nets were scan-enable nets to
+flop ``SE`` pins. At each marker the grid's via stack from the M2 rail to
+the M7 strap stood with seven cuts in a row, which put a bar of 0.508 by
+0.034 um across about fourteen M3 tracks at every rail crossing::
+
+   VSS via VIA23_1_7_78_78 40160 5926 40656 5954
+   VSS via VIA34_1_7_78_78 40154 5923 40662 5957
+   marker: Metal Spacing, VSS and net22260, (40.3200, 5.9570) - (40.3380, 5.9710) on M3
+
+The run ``timing_eco`` had the same 60 or so markers, cleared them by its
+41st iteration, and peaked at 43.6 GB. The stacks now have two cut columns
+(``STACK_CUT_COLUMNS``), which leaves a bar of 0.118 um::
+
+   VSS via VIA23_1_2_78_78 40355 5926 40461 5954
+
+Each stack carries about 12 uA at peak load (an estimate from 143 mA over
+some 12,000 stacks a net), so the five extra cut resistances add well under
+a millivolt. The grid's drop is judged by sign-off below.
+
+The trial ``route_trial`` took the global route of ``closure``, replaced its
+grid with the two-column stacks and routed it on 3 threads, beside the
+release run. The stubborn markers were gone by the fourth iteration, and the
+router stayed at 14.2 GB::
+
+   0th optimization 23383
+   1st optimization 2582
+   2nd optimization 1433
+   3rd optimization 36
+   4th guides tiles 2
+   5th guides tiles 0
+   [INFO DRT-0267] cpu time = 02:08:27, elapsed time = 00:43:56, memory = 12876.73 (MB), peak = 14221.77 (MB)
+
+Sign-off of run ``release``
+---------------------------
+
+Run ``release`` (*Release run*) built the netlist from a clean clone of
+commit 29446e6 with every fix above. ``signoff run`` on its routed layout
+passed 25 checks and failed two, each by a little::
+
+   FAIL  ir           1 of 2 items passed, 814 s
+           fail drop/VSS: 2.5831 % (at most 2.4), 18.1 mV at sram_clock_buffer_523873 (175.392, 72.36)
+   FAIL  clocks       12 of 13 items passed, 1439 s
+           fail port_skew/func/SS/clk: 0.045557 ns (at most 0.04545), u_cluster_cache.u_fill_engine.skid_data_q[503]_reg/CLK at 0.3505, mean 0.3961; 1 of 2656 port registers over
+   SIGNOFF FAIL hendaye_tcd (not signed off): 25 passed; failed: ir, clocks
+
+VDD read 2.03%, as in ``timing_eco``, and so did the VSS grid everywhere but
+one spot. The eight worst VSS nodes (16.8 to 18.1 mV) lay on one rail pair at
+y = 72.36 um, from the row's first tap beside the third vertex-store macro's
+east edge (x = 174.85 um) to 1.2 um further east, where the two
+``BUFx12f`` clock buffers of that macro stood side by side at its pins. The
+same spot read 10.5 mV in ``timing_eco``, which had no cell there. The tree
+stage now gives each SRAM one buffer for its clock pins and places it
+6 um out from the nearest pin edge whose way out is clear of other macros.
+A first try, with the buffer at the tree buffer that feeds it, left a cache
+clock pin at 239 ps of slew at the tree stage and was dropped.
+
+The port skew missed by 0.1 ps at one L1 response register. The tree stage
+now gives the clk port registers of each leaf that lie more than 30 ps
+(``PORT_SKEW_MARGIN``) before the port registers' mean arrival at SS a delay
+buffer of their own.
+
+Every other figure met its target. Setup slack was +1.9 ps at SS, hold
++3.1 ps (FF), the worst clock-pin slew 46.3 ps at TT against 60, clock
+skew 88.6 ps, DRC and LVS clean with no router violation, and 74,648 placed
+cells.
+
+Both fixes are in the flow from commit 20bb352 on, and are not yet signed
+off on a layout.

@@ -7,54 +7,48 @@ three FP32 vertices, one per cycle, on a valid/ready port to the intersection
 tester. The block also carries the traversal unit's 576-bit node-return bus
 from its west edge to its east edge in exactly two cycles. It is built flat in
 ASAP7 at 1.1 GHz as the level `hendaye_tcd`, with one decode lane
-(`LANES = 1`, chosen from the first synthesis count) and seven SRAM macros.
+(`LANES = 1`) and seven SRAM macros, in a die of 215.352 x 154.440 um.
 
-![Routed layout](runs/routed_layout.png)
+![Routed layout by unit](runs/layout_units.png)
 
-Routed layout after the timing ECO, run `timing_eco` (`scripts/layout_picture.py`,
-M3 to M7). The drop map of run `first_signoff` is `runs/ir_drop.png` and the
-congestion map of its global route `runs/congestion_map.png`.
+The routed layout of run `release`, coloured by unit (`make pictures`,
+`scripts/unit_picture.py`). Registers take their unit from their names and
+the flattened logic from the cells it drives, so unit borders are
+approximate. The larger picture is `runs/layout_units_large.png`.
 
-The specification is in `doc/` (start at `doc/index.rst`): the cluster format,
-the ports, registers and latencies, the units, the design review table and
-the integration notes.
-
-## RTL freeze
-
-The RTL is frozen at commit 6002aa4: any later RTL change needs a reason from
-a report, a review case or a failing test. At freeze, synthesis gives
-64,868 cells (12,008 scan flops), and the layout of run
-`first_signoff` holds 85,890 placed cells (fill, tap and decap aside) and
-7 macros in a die of 215.352 x 154.440 um (33,259 um2; core 213.192 x
-152.280 um, 32,465 um2) at 46.7% utilization at the floorplan
-(`runs/first_signoff.rst`).
+Release 1.0 is not declared yet. The sign-off run `release` passed every
+check but two, each missed by a little (see *What is open*), and the
+hand-off views are built and checked on its layout (*Integration notes* in
+`doc/integration.rst`).
 
 ## Targets and results
 
-Figures come from the run named in each row, on the commit named at the
-end. Figures that rest on the SRAMs' typical-only views are estimates.
+Figures come from the run named in each row; run `release` is the flow of
+commit 29446e6 (`runs/release.rst`). Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput per lane | 124 to 130 cycles per cluster | 124 | bench `+test=workload` |
 | Peak-load window | at least 150 cycles | 155 cycles (6179.8 to 6319.9 ns) | bench `+test=workload` |
-| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +10.4, +118.0, +170.0 ps (-12.8 ps at SS before the ECO) | `timing_eco` |
-| Hold at SS, TT, FF, both modes | slack 0 | +7.0 ps worst (FF, shift) | `timing_eco` |
-| Shift mode at 200 MHz | closed | setup +2,369 ps, hold +7.0 ps | `timing_eco` |
-| Clock-pin slew at TT | at most 60 ps | 69.6 ps at 2 of 12,010 pins (pending) | `timing_eco` |
-| Data slew at SS | Liberty's 320 ps | met (4 pins at 322.4 ps before the ECO) | `timing_eco` |
-| aclk against clk insertion at SS | within 30 ps | aclk 6.1 ps behind | `timing_eco` (`make check-clock-insertion`) |
-| Port registers against the mean arrival | within 5% of the period | port skew 49.2 ps, inside the check's bound | `timing_eco` |
-| Static IR drop per rail at 1.25 x peak | 3% (2.4% at peak) | 2.54% VDD, 2.55% VSS (2.03% and 2.04% at peak) | `timing_eco` |
-| Peak-load power | reported | 100.11 mW: cells 39.93, SRAMs 52.57, passing bus 7.61 | `timing_eco` |
-| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS clean, 0 router violations | `timing_eco` |
-| Equivalence and RTL comparison | proved | both pass; the RTL comparison rests one point of 38,779 on random cycles | `timing_eco` |
-| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `first_signoff` |
-| SLVT share | at most 25% of cells | 0.9% | `timing_eco` |
-| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `timing_eco` (`make check-scan`) |
-| Placed cells | about 50,000 | 85,890 (64,660 at the first placement) | `first_signoff`, `first_placement` |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `timing_eco` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `timing_eco` |
+| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +1.9, +119.8, +176.1 ps | `release` |
+| Hold at SS, TT, FF, both modes | slack 0 | +3.1 ps worst (FF) | `release` |
+| Shift mode at 200 MHz | closed | setup +2,351 ps, hold +3.1 ps | `release` |
+| Clock-pin slew at TT | at most 60 ps | 46.3 ps | `release` |
+| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 45.6 ps at one register (open) | `release` |
+| aclk against clk insertion at SS | within 30 ps | aclk 10.4 ps behind | `release` (`make check-clock-insertion`) |
+| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.58% (3.23%) (open) | `release` |
+| Peak-load power | reported | 98.53 mW: cells 38.58, SRAMs 52.56, passing bus 7.39 | `release` |
+| DRC, LVS, routing | clean | clean, clean, 0 router violations | `release` |
+| Equivalence, RTL comparison, gate simulation | pass | pass | `release` |
+| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `release` |
+| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `release` (`make check-floorplan-final`) |
+| SLVT share | at most 25% of cells | 0.7% (554 of 74,648) | `release` (`make check-floorplan-final`) |
+| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release` (`make check-scan`) |
+| Placed cells | about 65,000 after synthesis plus about 15% | 74,648 (5,486 hold buffers) | `release` |
+| Hand-off views | built and checked | every view, models within 2 ps of the flat block | `release` (`make check-views`) |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `release` |
 
 This is one level, so there is no flat timing across a hierarchy to run.
 
@@ -63,53 +57,68 @@ This is one level, so there is no flat timing across a hierarchy to run.
 - Specification, reference model and 144 generated cases (`model/`,
   `tests/cases/`), with the latencies at the ports and both review rounds
   in the review table (DR-1 to DR-19).
-- RTL of every unit at full size (`rtl/`), one lane, frozen.
+- RTL of every unit at full size (`rtl/`), one lane, frozen at commit 6002aa4.
 - Self-checking testbench of twelve runs (`tb/`); coverage and mutants pass.
 - Constraints for the `func` and `shift` modes (`constraints/`).
-- Flow from synthesis to GDS (`Makefile`, `flow/`): scan stitched into 32
-  chains, clock trees from the clock muxes with the SRAM clock pins on the
-  register tree, the M7 to M9 grid fed at the bumps, global and detailed
-  route, fill and GDS, each stage rerun only when its inputs change.
-- Full sign-off runs on the routed layout in both modes (`first_signoff`,
-  then `timing_eco` after the threshold-swap ECO stage), with timing,
-  electrical, DRC, LVS, routing, IR drop, power, equivalence and gate
-  simulation passing, and each target of `make signoff-checks` run one by
-  one and passing on both layouts (the four-state check, which reads only
-  the RTL, on the first). `runs/signoff.csv` holds the figures recorded by the run on `11_eco`.
+- Flow from synthesis to GDS (`Makefile`, `flow/`), from a clean checkout:
+  scan stitched into 32 chains, timing-driven placement, clock trees from
+  the clock muxes with each SRAM clocked by a buffer of its own two levels
+  up the register tree, hold repaired to zero at the tree stage and to
+  10 ps on the global route in both modes, the M7 to M9 grid fed at the
+  bumps with two-column via stacks, detailed route, fill, and an ECO stage
+  that swaps thresholds and repairs what is left with routed buffers.
+- The clock-pin slew (46.3 ps at TT against 60), with the cause in
+  `runs/closure.rst`: two 25 fF SRAM clock pins on one leaf.
+- The hold repair and the placed count: 5,486 hold buffers against 16,686,
+  and 74,648 placed cells against 85,890, by path group and by stage in
+  `runs/closure.rst`, `runs/hold_groups.csv` and `runs/cells.csv`.
+- The hand-off views (`make views`: GDS, LEF, Verilog with and without
+  supplies, SPEF, SDC per mode and corner, Liberty per mode and corner with
+  early and late arcs) and their checks (`make check-views`), on the layout
+  of run `release`.
+- The integration notes (`doc/integration.rst`) with every figure measured.
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Two clock pins of the cache tree reach 69.6 ps at TT against 60 ps. The
-  slew repair could not upsize their buffers further, so the leaf net
-  needs splitting, which the threshold-swap ECO cannot do without routing
-  again.
-- The placed count is 85,890, far above the planned 50,000: the tree stage
-  adds 8,511 hold buffers at its 20 ps margin.
+- The VSS drop reads 2.58% at peak load against 2.4% (3.23% at 1.25 times
+  peak, against 3%) at one spot beside the third vertex-store macro, where
+  that macro's two clock buffers stood at its pins. The flow now places
+  each SRAM's one clock buffer 6 um off the macro edge (commit 0b40cdc).
+- One L1 response register is clocked 45.6 ps before the port registers'
+  mean arrival at SS, against 45.5 ps. The tree stage now delays port
+  registers clocked more than 30 ps early (commit 20bb352).
+- Neither fix is signed off on a layout yet, so release 1.0 is not declared.
 - One lane gives one triangle per cycle for the block, where the
   requirements describe two with the planned two lanes.
-- The hand-off views (LEF, Liberty, netlist, SPEF, SDC) are not built.
 
 ## Building and testing
 
 The project needs the installed tools: `signoff` (the project's sign-off),
-Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
-KLayout, Python 3 and GNU make, with the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+Yosys with `read_slang`, OpenROAD with OpenSTA (`openroad`, `sta`),
+Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
+Python 3 and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`.
 
 | Command | Does |
 |---|---|
 | `make ci` | The test command: model check, bench, mutants and coverage, four-state check, flow to global placement with its gates and the floorplan check, and `signoff --early` |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final`, `eco` | Flow stages into `build/flow/`; each reruns only when the content of its inputs changes |
-| `make signoff` | Every stage, then `signoff run signoff/hendaye_tcd.toml` and the project's own checks (`make signoff-checks`) |
-| `make checks-selftest` | Runs each of the project's own checks on a bad input, which must fail |
+| `make signoff` | Every stage, `signoff run signoff/hendaye_tcd.toml`, the project's own checks (`make signoff-checks`) and the hand-off views with their checks (`make views check-views`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make views`, `make check-views`, `make views-selftest` | The hand-off views into `build/views/`, their checks, and each check on a bad input |
+| `make reports`, `make pictures` | Cells by stage, hold buffers by path group, SRAM clocks, clock slew and skew per mode and corner; the layout by unit |
+| `make checks-selftest` | Runs each of the project's own sign-off checks on a bad input, which must fail |
 | `make sources` | Copies the bump feed points of the power grid step into the sign-off configuration |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` |
 
-`build/` may be a link to a scratch folder; every result is rebuilt from the
-committed files.
+Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
+`ROUTE_THREADS` in `flow/config.mk`); at a fixed count the stages repeat
+exactly. `build/` may be a link to a scratch folder; every result is rebuilt
+from the committed files.
 
-The RTL is that of commit 6002aa4. The figures of `first_signoff` come from
-the flow of commit 52bc785 with the configuration of 857c5d3, and those of
-`timing_eco` from the ECO stage and configuration of commit ac066bb. CI passed on a clean clone of 9dba2c1 in 8 min 48 s.
+The RTL is that of commit 6002aa4. The figures of run `release` come from
+the flow of commit 29446e6 (its record names the commands, and `runs/` its
+picture, reports and sign-off figures). The flow of this commit differs
+from it only in the tree stage's two fixes above. CI passed on a clean clone
+of 6dc8e67 in 9 min 14 s.
