@@ -121,4 +121,4 @@ The RTL is that of commit 6002aa4. The figures of run `release` come from
 the flow of commit 29446e6 (its record names the commands, and `runs/` its
 picture, reports and sign-off figures). The flow of this commit differs
 from it only in the tree stage's two fixes above. CI passed on a clean clone
-of 6dc8e67 in 9 min 14 s.
+of b99cbd3 in 11 min 38 s.
