@@ -13,3 +13,4 @@ core, built in ASAP7 at 1.1 GHz with one decode lane and seven SRAM macros.
    units
    design_review
    integration
+   release

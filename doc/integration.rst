@@ -9,8 +9,8 @@ slave, clocks and scan on the north edge. It is built with one decode lane
 traversal unit's node-return bus crosses the block from west to east in two
 cycles.
 
-Unless a figure names another run, the figures below come from the sign-off
-run ``release`` of the routed block.
+Unless a figure names another run, the figures below come from run
+``release3``, the sign-off of release 1.0 (*Release notes*).
 
 Placement
 ---------
@@ -32,7 +32,8 @@ Views
 ``make views`` builds these files into ``build/views/`` from the signed-off
 layout, and ``make signoff`` builds and checks them after the sign-off run.
 ``make views`` also writes ``manifest.csv`` beside them, with each file's
-size and SHA-256 checksum and the commit and run that made it.
+size and SHA-256 checksum and the commit and run that made it;
+``runs/release_manifest.csv`` is that list for release 1.0.
 
 ============================= ============== ==============================================================
 File                          Format         Contents
@@ -64,23 +65,23 @@ delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 side of every interface and the constraints' port budgets, and compares the
 boundary slack with the flat block's at each corner.
 
-The comparison of run ``release``, worst boundary slack in ps, the flat
+The comparison of run ``release3``, worst boundary slack in ps, the flat
 block first and the model after it, at SS:
 
 =================== ======== ================= =================
 Interface           Side     Setup             Hold
 =================== ======== ================= =================
-Request and L1      in       39.2 / 39.2       16.8 / 16.8
-Request and L1      out      114.2 / 112.7     130.3 / 131.5
-Passing bus         in       180.8 / 180.8     18.7 / 18.7
-Passing bus         out      164.2 / 162.2     131.0 / 132.3
-Tester              in       51.9 / 51.9       24.0 / 24.0
-Tester              out      104.7 / 102.9     74.4 / 75.5
-AXI4-Lite           in       360.9 / 360.9     28.8 / 28.8
-AXI4-Lite           out      743.9 / 742.3     83.5 / 84.6
+Request and L1      in       55.0 / 55.0       12.4 / 12.4
+Request and L1      out      124.1 / 122.6     137.3 / 138.6
+Passing bus         in       181.0 / 181.0     13.3 / 13.3
+Passing bus         out      171.7 / 169.7     133.1 / 134.4
+Tester              in       53.9 / 53.9       21.6 / 21.6
+Tester              out      127.2 / 125.5     75.4 / 76.5
+AXI4-Lite           in       361.5 / 361.5     28.8 / 28.8
+AXI4-Lite           out      736.8 / 735.2     83.1 / 84.2
 =================== ======== ================= =================
 
-At TT and FF, and in ``shift``, the model is within 1.5 ps of the flat
+At TT and FF, and in ``shift``, the model is within 2 ps of the flat
 block on every interface, and the check allows 5 ps.
 
 The SRAM macros are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``,
@@ -136,16 +137,16 @@ the registers' clock pins, measured on the routed, extracted block
 =========== ============== =========================== =========================== ===========================
 Mode        Clock          SS mean (min to max)        TT mean (min to max)        FF mean (min to max)
 =========== ============== =========================== =========================== ===========================
-``func``    ``clk``        396.0 ps (340.6 to 421.0)   290.1 ps (248.4 to 315.3)   231.5 ps (198.0 to 257.0)
-``func``    ``aclk``       406.4 ps (405.7 to 407.2)   297.1 ps (296.4 to 297.8)   232.2 ps (231.4 to 232.9)
-``shift``   ``scan_clk``   431.7 ps (376.1 to 474.7)   318.6 ps (276.8 to 343.7)   257.0 ps (223.5 to 282.5)
+``func``    ``clk``        391.4 ps (333.7 to 417.9)   287.0 ps (243.7 to 313.4)   229.1 ps (194.3 to 255.7)
+``func``    ``aclk``       406.2 ps (405.3 to 407.0)   296.9 ps (296.1 to 297.8)   232.1 ps (231.2 to 233.0)
+``shift``   ``scan_clk``   435.0 ps (377.2 to 476.5)   321.3 ps (277.9 to 347.7)   259.4 ps (224.5 to 286.0)
 =========== ============== =========================== =========================== ===========================
 
 The ranges include the SRAM clock pins, which the tree clocks before the
 registers on purpose (*Hendaye-TCD specification*, section *Clocks and
 modes*). The port budgets count from the mean over the port registers,
-which sign-off reads as 396.1 ps (``clk``) and 406.4 ps (``aclk``) at SS,
-290.1 and 297.1 ps at TT, and 231.5 and 232.2 ps at FF.
+which sign-off reads as 391.4 ps (``clk``) and 406.2 ps (``aclk``) at SS,
+287.0 and 296.9 ps at TT, and 229.1 and 232.1 ps at FF.
 
 Resets
 ------
@@ -186,9 +187,10 @@ timed.
 The block's constraints drive each input with a ``BUFx2_ASAP7_75t_R`` and load
 each output with 5 fF, and the input hold checks are met with that driver's
 delay. The models, with ideal inputs, show the inputs' hold margin without
-it: in ``func`` the request and L1 inputs hold by 5.2 ps at FF and the passing
-bus inputs by 4.4 ps, and in ``shift``, where the budgets count from
-``scan_clk``, the AXI4-Lite inputs miss hold by up to 27.6 ps at SS. Drive each input from a register whose clock-to-output
+it: in ``func`` the request and L1 inputs hold by 2.6 ps at FF and the passing
+bus inputs by 2.9 ps, and in ``shift``, where the budgets count from
+``scan_clk``, the AXI4-Lite inputs miss hold by up to 24.7 ps at SS.
+Drive each input from a register whose clock-to-output
 covers this, which any of the kit's flops does, or time the path with the
 early model.
 
@@ -278,11 +280,11 @@ run, with each ``fakeram_256x128`` counted at 4 mW and each
 =============================================== ========================
 Share of peak-load power                        Power
 =============================================== ========================
-Standard cells, passing bus excluded            38.58 mW (39.2%)
+Standard cells, passing bus excluded            38.62 mW (39.2%)
 SRAM macros (seven, estimate)                   52.56 mW (53.3%)
-Passing bus (4,591 cells: registers,            7.39 mW (7.5%)
+Passing bus (4,621 cells: registers,            7.39 mW (7.5%)
 repeaters and their clock)
-Total                                           98.53 mW
+Total                                           98.57 mW
 =============================================== ========================
 
 The limit is 3% per rail at 1.25 times peak-load power, which is 2.4% at peak
@@ -294,13 +296,8 @@ grid is signed off on these figures:
 Rail       Limit at peak load      Drop at peak load       Drop at 1.25 times
 ========== ======================= ======================= =======================
 VDD        16.8 mV (2.4%)          14.2 mV (2.03%)         17.8 mV (2.54%)
-VSS        16.8 mV (2.4%)          18.1 mV (2.58%)         22.6 mV (3.23%)
+VSS        16.8 mV (2.4%)          15.2 mV (2.18%)         19.0 mV (2.72%)
 ========== ======================= ======================= =======================
-
-The VSS figure misses the limit at one spot of run ``release``, the rows
-beside the third vertex-store macro where two SRAM clock buffers stood. The
-flow now places those buffers away from the macro edge, and the grid is not
-yet signed off with that change.
 
 The block's drop is measured from the bump pads down. The drops of the
 package and of the chip's supply to the bumps add to it. Your budget for

@@ -100,38 +100,38 @@ Stage              Logic   Flops  Tree   Hold   Port    Repair Placed  Added
 Floorplan          47,170  12,010 0      0      0       0      59,180
 Global placement   47,138  12,014 0      0      0       0      59,152  -28
 Repair             47,138  12,014 0      0      2,214   6,067  67,433  8,281
-Tree, func hold    47,138  12,014 1,701  2,391  2,214   6,079  71,537  4,104
-Tree, shift hold   47,138  12,014 1,701  4,788  2,214   6,091  73,946  2,409
-Global route       47,138  12,014 1,701  5,485  2,214   6,095  74,647  701
-ECO                47,138  12,014 1,701  5,486  2,214   6,095  74,648  1
+Tree, func hold    47,138  12,014 1,699  2,409  2,214   6,079  71,553  4,120
+Tree, shift hold   47,138  12,014 1,699  4,831  2,214   6,091  73,987  2,434
+Global route       47,138  12,014 1,699  5,574  2,214   6,108  74,747  760
+ECO                47,138  12,014 1,699  5,574  2,214   6,108  74,747  0
 ================== ======= ====== ====== ====== ======= ====== ======= ======
 
-The table is from the release run (``release``), whose placement and tree
-match ``closure`` cell for cell. The scan stitching at global placement
+The table is from the layout of run ``release3``, whose placement matches
+``closure`` cell for cell. The scan stitching at global placement
 adds the four lockup latches, counted with the flops, and drops the 32 tie
 cells that held ``scan_out`` low. The
 tree stage of ``timing_eco`` added 13,325 hold buffers in functional mode
 and 2,764 in shift, and its layout held 90,749 cells with the taps, 85,890
-without. The release layout holds 74,648, within the planned 75,000.
+without. The released layout holds 74,747, within the planned 75,000.
 
-The hold buffers of the release layout, sorted as above:
+The hold buffers of the released layout, sorted as above:
 
 =============================== ========================= ==================
 Path group                      Hold buffers (endpoints)  Worst hold (ps)
-                                ``timing_eco`` → release  release, FF
+                                ``timing_eco`` → release  ``release3``, FF
 =============================== ========================= ==================
-Scan hop (flop to next SI)      9,578 (8,360) → 1,430     5.8
-                                (1,029)
-Input, cluster request and L1   1,741 (992) → 1,225       5.4
-                                (1,005)
-Input, passing bus              1,039 (576) → 1,074 (576) 5.2
-Register to SRAM input          3,147 (777) → 1,008 (373) 3.8
-Input, scan ports               95 (29) → 96 (29)         10.4
-Input, AXI                      19 (9) → 15 (9)           19.2
-Register to register, clk       174 (516) → 11 (21)       13.7
-clk and aclk                    7 (209) → 5 (5)           26.8
-On no functional path (shift)   886 → 622
-Total                           16,686 → 5,486
+Scan hop (flop to next SI)      9,578 (8,360) → 1,444     5.8
+                                (1,033)
+Input, cluster request and L1   1,741 (992) → 1,275       4.9
+                                (1,027)
+Input, passing bus              1,039 (576) → 1,102 (576) 4.5
+Register to SRAM input          3,147 (777) → 1,018 (415) 5.7
+Input, scan ports               95 (29) → 100 (31)        8.8
+Input, AXI                      19 (9) → 14 (9)           18.8
+Register to register, clk       174 (516) → 10 (21)       13.8
+clk and aclk                    7 (209) → 5 (5)           29.1
+On no functional path (shift)   886 → 606
+Total                           16,686 → 5,574
 =============================== ========================= ==================
 
 The inputs keep their buffers: their budgets put the data at the pin 0 ps
@@ -216,7 +216,7 @@ router stayed at 14.2 GB::
 Sign-off of run ``release``
 ---------------------------
 
-Run ``release`` (*Release run*) built the netlist from a clean clone of
+Run ``release`` (record *Release runs*) built the netlist from a clean clone of
 commit 29446e6 with every fix above. ``signoff run`` on its routed layout
 passed 25 checks and failed two, each by a little::
 
@@ -247,5 +247,49 @@ Every other figure met its target. Setup slack was +1.9 ps at SS, hold
 skew 88.6 ps, DRC and LVS clean with no router violation, and 74,648 placed
 cells.
 
-Both fixes are in the flow from commit 20bb352 on, and are not yet signed
-off on a layout.
+Run ``release2`` carried both fixes. Its VSS drop read 2.18% at peak
+(15.2 mV) and its worst port register 16.6 ps from the mean, and clock skew
+fell to 68.4 ps. It missed setup at SS by 3.4 ps at one endpoint, where the
+flow had read +10.1 ps, so the ECO stage now swaps paths under 20 ps
+(run ``release3``). The sign-off figures of ``release3`` are in the record
+*Release runs*, and these tables come from its layout (``make reports``).
+
+SRAM clock arrivals against the registers that send to each SRAM and take
+from it (means over those registers' clock pins), and the worst slack of
+those paths, in ps:
+
+============== ====== =========== ======= ====== ======== ======= ========= ========
+SRAM           Corner Clock pin   Senders Takers Setup in Hold in Setup out Hold out
+============== ====== =========== ======= ====== ======== ======= ========= ========
+vertex store 0 SS     387.2/387.0 392.8   389.1  364.3    69.5    39.8      207.9
+vertex store 0 FF     231.2/231.1 230.3   227.7  582.4    4.2     302.2     201.3
+vertex store 1 SS     385.6/385.5 392.7   392.1  348.0    71.9    91.9      209.9
+vertex store 1 FF     229.1/229.0 230.3   230.3  571.6    5.6     313.1     200.1
+vertex store 2 SS     380.0/379.2 392.6   393.6  380.0    71.6    54.7      193.9
+vertex store 2 FF     223.1/222.3 230.0   231.0  598.9    10.1    318.0     184.3
+cache bank 0   SS     389.7       388.3   405.2  180.7    95.2    460.2     162.3
+cache bank 0   FF     238.8       226.0   245.4  501.7    7.0     531.3     168.7
+cache bank 1   SS     388.8       389.2   404.6  185.8    92.9    566.2     162.9
+cache bank 1   FF     238.2       226.7   244.6  496.0    7.1     582.7     168.9
+cache bank 2   SS     333.7       390.0   389.2  154.9    67.4    633.1     113.1
+cache bank 2   FF     194.3       227.5   230.4  456.3    6.3     636.7     129.8
+cache bank 3   SS     334.2       388.7   392.8  158.2    69.9    625.5     120.3
+cache bank 3   FF     194.6       226.2   234.0  461.1    7.8     631.0     134.6
+============== ====== =========== ======= ====== ======== ======= ========= ========
+
+Worst clock-pin slew and the spread of each clock's insertion over its
+clock pins, SRAM pins included, in ps:
+
+===== ====== ======== ===== ===== ===== ===== ==== ==============
+Mode  Corner Clock    Pins  Mean  Min   Max   Skew Worst pin slew
+===== ====== ======== ===== ===== ===== ===== ==== ==============
+func  SS     clk      11978 391.4 333.7 417.9 84.1 49.2
+func  SS     aclk     41    406.2 405.3 407.0 1.7  49.2
+func  TT     clk      11978 287.0 243.7 313.4 69.8 46.2
+func  TT     aclk     41    296.9 296.1 297.8 1.7  46.2
+func  FF     clk      11978 229.1 194.3 255.7 61.5 45.8
+func  FF     aclk     41    232.1 231.2 233.0 1.7  45.8
+shift SS     scan_clk 12019 435.0 377.2 476.5 99.4 49.2
+shift TT     scan_clk 12019 321.3 277.9 347.7 69.8 46.2
+shift FF     scan_clk 12019 259.4 224.5 286.0 61.5 45.8
+===== ====== ======== ===== ===== ===== ===== ==== ==============

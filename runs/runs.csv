@@ -34,3 +34,10 @@ release,global_route,0.2,0.0,6.5,0,,,74647
 release,route,-0.7,-1.2,-3.1,,0,,74647
 release,eco,11.9,0.0,3.1,,0,,74648
 release,signoff,1.9,,3.1,,0,10338,74648
+release2,cts,0.8,0.0,-0.4,,,,73987
+release2,global_route,0.1,0.0,2.6,0,,,74747
+release2,route,-2.6,-2.6,2.4,,0,,74747
+release2,eco,10.1,0.0,2.3,,0,,74747
+release2,signoff,-3.4,,4.2,,0,10345,74747
+release3,eco,23.8,0.0,2.3,,0,,74747
+release3,signoff,11.3,,4.2,,0,10345,74747

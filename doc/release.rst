@@ -1,0 +1,86 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the Hendaye-TCD block signed off at its targets, with the
+views that chip integration needs. The RTL is that of the RTL freeze
+(commit 6002aa4), with one decode lane. The README names the commit of the
+release. ``signoff run signoff/hendaye_tcd.toml`` on its layout (run
+``release3``) ends ``SIGNOFF PASS`` in both modes, and the project's own
+checks and the views' checks pass on the same layout.
+
+The layout was built in three runs, each from a clean clone at 7 threads
+(detailed routing on 4): stages 1 to 6 by run ``release`` (commit 29446e6),
+stages 7 to 10 by run ``release2`` (20bb352) and the ECO stage and sign-off
+by run ``release3`` (8f10e2f). Every stage's content stamp in those runs is
+the one that the release commit computes, so ``make signoff`` from a clean
+checkout of it builds the same stages. That end-to-end run was not made
+for the release commit itself (run record *Release runs*).
+
+The release contains:
+
+- the RTL, its testbench, the reference model and the generated cases;
+- the constraints of the ``func`` and ``shift`` modes;
+- the flow from synthesis to the filled GDS, with the ECO stage, and its
+  settings (``Makefile``, ``flow/``);
+- the sign-off configuration and limits (``signoff/``), and the project's own
+  checks (``make signoff-checks``, ``make check-views``);
+- the hand-off views that ``make views`` builds (*Integration notes*, section
+  *Views*), listed with their sizes and checksums in
+  ``runs/release_manifest.csv``;
+- the specification and these notes (``doc/``), and the records of the runs
+  that decided the design (``runs/``).
+
+Figures
+-------
+
+Run ``release3`` (``runs/release.rst``, ``runs/signoff.csv``). Figures that
+rest on the SRAMs' typical-only views are estimates.
+
+=========================================== ===============================
+Figure                                      Release 1.0
+=========================================== ===============================
+Setup slack, SS / TT / FF (``func``)        +11.3 / +121.5 / +176.0 ps
+Hold slack, worst (FF, both modes)          +4.2 ps
+``shift`` setup slack, SS                   +2,350 ps
+Clock-pin slew at TT, worst                 46.2 ps (limit 60 ps)
+Port skew, clock skew (``func``, SS)        16.6 ps (limit 45.5 ps), 68.4 ps
+``aclk`` against ``clk`` insertion, SS      14.7 ps (limit 30 ps)
+Static IR drop at peak, VDD / VSS           2.03% / 2.18% (limit 2.4%)
+Static IR drop at 1.25 x peak, VDD / VSS    2.54% / 2.72% (limit 3%)
+Peak-load power                             98.57 mW (cells 38.62, SRAMs
+                                            52.56, passing bus 7.39)
+Die, utilization                            215.352 x 154.440 um, 52.2%
+Placed cells, hold buffers                  74,747, 5,574
+SLVT share                                  1.1%
+DRC, LVS, router violations                 clean, clean, 0
+Coverage, mutants                           99.6% / 99.3%, 26 of 30
+=========================================== ===============================
+
+Open items
+----------
+
+``signoff/pending`` is empty. The one open item is the build: the
+release layout was made in three runs as the last fixes landed, and one
+end-to-end ``make signoff`` of the release commit from a clean checkout was
+not run (run record *Release runs*).
+
+Known limits
+------------
+
+- One decode lane gives the block one triangle per cycle. A second lane is a
+  change of ``LANES`` and a new layout.
+- The SRAMs are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``, with
+  a typical Liberty view only. Their timing at SS and FF carries a 10% derate,
+  and their power is the view's figure. Every figure that rests on them is an
+  estimate.
+- The timing models are characterized with ideal inputs and no output load,
+  and their clock-to-output arcs carry no derate (*Integration notes*,
+  section *Views*).
+- The power grid is signed off for the bump plan of *Integration notes*,
+  section *Power grid*, and one placement of the block on it.
+- Detailed routing runs on 4 threads, because on 7 it outgrew the build
+  machine's 47 GB while it cleared the last M3 markers at the grid's via
+  stacks.

@@ -11,44 +11,44 @@ ASAP7 at 1.1 GHz as the level `hendaye_tcd`, with one decode lane
 
 ![Routed layout by unit](runs/layout_units.png)
 
-The routed layout of run `release`, coloured by unit (`make pictures`,
+The routed layout of release 1.0 (run `release3`), coloured by unit (`make pictures`,
 `scripts/unit_picture.py`). Registers take their unit from their names and
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-Release 1.0 is not declared yet. The sign-off run `release` passed every
-check but two, each missed by a little (see *What is open*), and the
-hand-off views are built and checked on its layout (*Integration notes* in
-`doc/integration.rst`).
+**Release 1.0 is the commit that first carries this line.** Its layout ends `SIGNOFF PASS` in
+both modes (run `release3`), the project's own checks and the hand-off
+views' checks pass on it, and `doc/release.rst` says what it contains and
+its known limits.
 
 ## Targets and results
 
-Figures come from the run named in each row; run `release` is the flow of
-commit 29446e6 (`runs/release.rst`). Figures that rest on the SRAMs'
-typical-only views are estimates.
+Figures come from run `release3`, the sign-off of release 1.0, unless a row
+names another run (`runs/release.rst` gives the runs and their commits).
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput per lane | 124 to 130 cycles per cluster | 124 | bench `+test=workload` |
 | Peak-load window | at least 150 cycles | 155 cycles (6179.8 to 6319.9 ns) | bench `+test=workload` |
-| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +1.9, +119.8, +176.1 ps | `release` |
-| Hold at SS, TT, FF, both modes | slack 0 | +3.1 ps worst (FF) | `release` |
-| Shift mode at 200 MHz | closed | setup +2,351 ps, hold +3.1 ps | `release` |
-| Clock-pin slew at TT | at most 60 ps | 46.3 ps | `release` |
-| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 45.6 ps at one register (open) | `release` |
-| aclk against clk insertion at SS | within 30 ps | aclk 10.4 ps behind | `release` (`make check-clock-insertion`) |
-| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.58% (3.23%) (open) | `release` |
-| Peak-load power | reported | 98.53 mW: cells 38.58, SRAMs 52.56, passing bus 7.39 | `release` |
-| DRC, LVS, routing | clean | clean, clean, 0 router violations | `release` |
-| Equivalence, RTL comparison, gate simulation | pass | pass | `release` |
-| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `release` |
-| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `release` (`make check-floorplan-final`) |
-| SLVT share | at most 25% of cells | 0.7% (554 of 74,648) | `release` (`make check-floorplan-final`) |
-| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release` (`make check-scan`) |
-| Placed cells | about 65,000 after synthesis plus about 15% | 74,648 (5,486 hold buffers) | `release` |
-| Hand-off views | built and checked | every view, models within 2 ps of the flat block | `release` (`make check-views`) |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `release` |
+| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +11.3, +121.5, +176.0 ps | `release3` |
+| Hold at SS, TT, FF, both modes | slack 0 | +4.2 ps worst (FF) | `release3` |
+| Shift mode at 200 MHz | closed | setup +2,350 ps, hold +4.2 ps | `release3` |
+| Clock-pin slew at TT | at most 60 ps | 46.2 ps (49.2 ps at SS) | `release3` |
+| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 16.6 ps | `release3` |
+| aclk against clk insertion at SS | within 30 ps | aclk 14.7 ps behind | `release3` (`make check-clock-insertion`) |
+| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.18% (2.72%) | `release3` |
+| Peak-load power | reported | 98.57 mW: cells 38.62, SRAMs 52.56, passing bus 7.39 | `release3` |
+| DRC, LVS, routing | clean | clean, clean, 0 router violations | `release3` |
+| Equivalence, RTL comparison, gate simulation | pass | pass | `release3` |
+| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `release3` |
+| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `release3` (`make check-floorplan-final`) |
+| SLVT share | at most 25% of cells | 1.1% (820 of 74,747) | `release3` (`make check-floorplan-final`) |
+| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release3` (`make check-scan`) |
+| Placed cells | about 65,000 after synthesis plus about 15% | 74,747 (5,574 hold buffers) | `release3` |
+| Hand-off views | built and checked | every view; models within 2 ps of the flat block | `release3` (`make check-views`) |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release3` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `release3` |
 
 This is one level, so there is no flat timing across a hierarchy to run.
 
@@ -67,31 +67,34 @@ This is one level, so there is no flat timing across a hierarchy to run.
   10 ps on the global route in both modes, the M7 to M9 grid fed at the
   bumps with two-column via stacks, detailed route, fill, and an ECO stage
   that swaps thresholds and repairs what is left with routed buffers.
-- The clock-pin slew (46.3 ps at TT against 60), with the cause in
+- Sign-off of the routed layout in both modes (`SIGNOFF PASS`, run
+  `release3`), with the project's own checks (`make signoff-checks`) and
+  the views' checks passing on the same layout.
+- The clock-pin slew (46.2 ps at TT against 60), with the cause in
   `runs/closure.rst`: two 25 fF SRAM clock pins on one leaf.
-- The hold repair and the placed count: 5,486 hold buffers against 16,686,
-  and 74,648 placed cells against 85,890, by path group and by stage in
+- The hold repair and the placed count: 5,574 hold buffers against 16,686,
+  and 74,747 placed cells against 85,890, by path group and by stage in
   `runs/closure.rst`, `runs/hold_groups.csv` and `runs/cells.csv`.
 - The hand-off views (`make views`: GDS, LEF, Verilog with and without
   supplies, SPEF, SDC per mode and corner, Liberty per mode and corner with
-  early and late arcs) and their checks (`make check-views`), on the layout
-  of run `release`.
-- The integration notes (`doc/integration.rst`) with every figure measured.
+  early and late arcs), their checks (`make check-views`) and each check on
+  a bad input (`make views-selftest`), listed in `runs/release_manifest.csv`.
+- The integration notes (`doc/integration.rst`) with every figure measured,
+  and the release notes (`doc/release.rst`).
 
 ## What is open
 
-Every open item stands in `signoff/pending` with its figure.
+`signoff/pending` is empty: every sign-off check passes.
 
-- The VSS drop reads 2.58% at peak load against 2.4% (3.23% at 1.25 times
-  peak, against 3%) at one spot beside the third vertex-store macro, where
-  that macro's two clock buffers stood at its pins. The flow now places
-  each SRAM's one clock buffer 6 um off the macro edge (commit 0b40cdc).
-- One L1 response register is clocked 45.6 ps before the port registers'
-  mean arrival at SS, against 45.5 ps. The tree stage now delays port
-  registers clocked more than 30 ps early (commit 20bb352).
-- Neither fix is signed off on a layout yet, so release 1.0 is not declared.
+- The release layout was built in three runs from clean clones, stage by
+  stage, as the fixes of the last two sign-offs landed (`runs/release.rst`).
+  Every stage's content stamp in them is the release commit's, and an
+  earlier pair of clean runs repeated stages 1 to 7 byte for byte, but one
+  end-to-end `make signoff` of the release commit itself was not run.
 - One lane gives one triangle per cycle for the block, where the
   requirements describe two with the planned two lanes.
+- The SRAMs have typical-only views (10% derate), so every SRAM figure is
+  an estimate.
 
 ## Building and testing
 
@@ -117,8 +120,8 @@ Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
 exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
-The RTL is that of commit 6002aa4. The figures of run `release` come from
-the flow of commit 29446e6 (its record names the commands, and `runs/` its
-picture, reports and sign-off figures). The flow of this commit differs
-from it only in the tree stage's two fixes above. CI passed on a clean clone
-of b99cbd3 in 11 min 38 s.
+The RTL is that of commit 6002aa4. Run `release3` built stages 1 to 6 with
+the flow of commit 29446e6 (run `release`), stages 7 to 10 with 20bb352 (run
+`release2`) and the ECO stage with 8f10e2f, all of which compute the same
+stage stamps as the release commit. CI passed on a clean clone of b99cbd3
+in 11 min 38 s.
