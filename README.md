@@ -16,7 +16,7 @@ The routed layout of release 1.0 (run `release3`), coloured by unit (`make pictu
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.0 is the commit that first carries this line.** Its layout ends `SIGNOFF PASS` in
+**Release 1.0 is commit 081992f.** Its layout ends `SIGNOFF PASS` in
 both modes (run `release3`), the project's own checks and the hand-off
 views' checks pass on it, and `doc/release.rst` says what it contains and
 its known limits.
