@@ -123,5 +123,5 @@ from the committed files.
 The RTL is that of commit 6002aa4. Run `release3` built stages 1 to 6 with
 the flow of commit 29446e6 (run `release`), stages 7 to 10 with 20bb352 (run
 `release2`) and the ECO stage with 8f10e2f, all of which compute the same
-stage stamps as the release commit. CI passed on a clean clone of b99cbd3
-in 11 min 38 s.
+stage stamps as the release commit. CI passed on a clean clone of ccefddf
+in 9 min 59 s.
