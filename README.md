@@ -39,8 +39,9 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | aclk against clk insertion at SS | within 30 ps | aclk 14.7 ps behind | `release3` (`make check-clock-insertion`) |
 | Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.18% (2.72%) | `release3` |
 | Peak-load power | reported | 98.57 mW: cells 38.62, SRAMs 52.56, passing bus 7.39 | `release3` |
+| Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 306.9 ps at SS | `release3` |
 | DRC, LVS, routing | clean | clean, clean, 0 router violations | `release3` |
-| Equivalence, RTL comparison, gate simulation | pass | pass | `release3` |
+| Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,778 of 38,779 compare points and rests one (`u_decoder.buffer_line[0]`) on 64 random runs of 20,000 cycles; gate simulation passes | `release3` |
 | Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `release3` |
 | Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `release3` (`make check-floorplan-final`) |
 | SLVT share | at most 25% of cells | 1.1% (820 of 74,747) | `release3` (`make check-floorplan-final`) |
