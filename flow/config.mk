@@ -124,9 +124,11 @@ export HOLD_MARGIN        := 10
 # Timing ECO on the routed layout: setup margin, and slew limits at SS for
 # data and clock pins. Sign-off read the worst setup 10 and 13.5 ps below
 # the flow's figure after the ECO in runs release and release2, whose ECO
-# worked to a 10 ps margin, so the margin is 20 ps. Routed clock pins read
-# about 1.13 times their TT slew at SS, and sign-off allows 60 ps at TT and
-# Liberty's 320 ps.
+# worked to a 10 ps margin, so the margin became 20 ps. The cause was the
+# order of reading (flow/eco.tcl): with the SPEF read before the
+# constraints, the flow read 16.3 ps and sign-off 16.5 ps in run ecofix.
+# The margin stays at 20 ps. Routed clock pins read about 1.13 times their
+# TT slew at SS, and sign-off allows 60 ps at TT and Liberty's 320 ps.
 export ECO_SETUP_MARGIN   := 20
 export ECO_CLOCK_SLEW     := 62
 export ECO_DATA_SLEW      := 315

@@ -3,10 +3,15 @@ source flow/setup.tcl
 read_stage 10_final
 set_parasitics_and_dont_use
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+# Read the extracted wires before the constraints, as sign-off does: the
+# constraints place the port budgets at the register nearest the mean clock
+# arrival, and picked before the SPEF, with estimated wires, that register
+# was 16 ps early at SS, so the flow read input paths that much better than
+# sign-off
 foreach corner {SS FF} {
   read_spef -corner $corner $build/10_final.spef
 }
+read_constraints $::env(SDC_FUNC)
 report_stage 11_eco_start
 
 # Swap cells to the SLVT flavour of the same size only. It has the same

@@ -4,10 +4,15 @@ source flow/eco_repair.tcl
 read_stage 11_eco
 set_parasitics_and_dont_use
 set ::clock_tree_built 1
-read_constraints $::env(SDC_SHIFT)
+# Read the extracted wires before the constraints, as sign-off does: the
+# constraints place the port budgets at the register nearest the mean clock
+# arrival, and picked before the SPEF, with estimated wires, that register
+# was 16 ps early at SS, so the flow read input paths that much better than
+# sign-off
 foreach corner {SS FF} {
   read_spef -corner $corner $build/11_eco.spef
 }
+read_constraints $::env(SDC_SHIFT)
 
 # Time with the scan enable free, as the flow's shift repairs do
 unset_case_analysis [get_ports scan_en]
