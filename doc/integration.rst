@@ -10,7 +10,11 @@ traversal unit's node-return bus crosses the block from west to east in two
 cycles.
 
 Unless a figure names another run, the figures below come from run
-``release3``, the sign-off of release 1.0 (*Release notes*).
+``release11_clean``, the sign-off of release 1.1 (*Release notes*). Where a
+figure comes from run ``release3`` (release 1.0), release 1.1 repeats it:
+the two layouts differ only in the cells that the ECO stage swapped to SLVT
+of the same size (967 SLVT cells against 820), with the same placement and
+wires.
 
 Placement
 ---------
@@ -33,7 +37,7 @@ Views
 layout, and ``make signoff`` builds and checks them after the sign-off run.
 ``make views`` also writes ``manifest.csv`` beside them, with each file's
 size and SHA-256 checksum and the commit and run that made it;
-``runs/release_manifest.csv`` is that list for release 1.0.
+``runs/release_manifest.csv`` is that list for release 1.1.
 
 ============================= ============== ==============================================================
 File                          Format         Contents
@@ -65,17 +69,17 @@ delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 side of every interface and the constraints' port budgets, and compares the
 boundary slack with the flat block's at each corner.
 
-The comparison of run ``release3``, worst boundary slack in ps, the flat
-block first and the model after it, at SS:
+The comparison of run ``release11_clean``, worst boundary slack in ps, the
+flat block first and the model after it, at SS:
 
 =================== ======== ================= =================
 Interface           Side     Setup             Hold
 =================== ======== ================= =================
-Request and L1      in       55.0 / 55.0       12.4 / 12.4
+Request and L1      in       62.5 / 62.5       12.4 / 12.4
 Request and L1      out      124.1 / 122.6     137.3 / 138.6
 Passing bus         in       181.0 / 181.0     13.3 / 13.3
 Passing bus         out      171.7 / 169.7     133.1 / 134.4
-Tester              in       53.9 / 53.9       21.6 / 21.6
+Tester              in       57.9 / 57.9       21.6 / 21.6
 Tester              out      127.2 / 125.5     75.4 / 76.5
 AXI4-Lite           in       361.5 / 361.5     28.8 / 28.8
 AXI4-Lite           out      736.8 / 735.2     83.1 / 84.2

@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change to the flow: the ECO stage reads
+the extracted wires before the constraints. The constraints place each
+input's budget at the register whose clock arrival is nearest the mean, and
+pick that register when they are read; picked on estimated wires, it was
+16 ps early at SS, and the ECO stage read the input paths that much better
+than sign-off. With the new order the stage reads the worst setup within
+0.2 ps of sign-off and swaps the input paths under its 20 ps margin too
+(538 cells to SLVT, against 391). The RTL, constraints, floorplan, tree,
+routing and views are otherwise those of release 1.0, and the stages before
+the ECO stage build the same databases byte for byte. The README names the
+commit of the release.
+
+Run ``release11_clean`` built release 1.1 end to end from a clean checkout
+of its flow (commit 460720e) with an empty ``build/``, with ``make signoff``
+and ``make views`` at 7 threads (detailed routing on 4), in 1 h 58 min. It
+ends ``SIGNOFF PASS`` in both modes, and the project's own checks, the
+views' checks and both self-tests pass on the same layout (run record
+*Release runs*). Its views are listed in ``runs/release_manifest.csv``.
+
+=========================================== ===============================
+Figure                                      Release 1.1
+=========================================== ===============================
+Setup slack, SS / TT / FF (``func``)        +16.5 / +122.5 / +176.4 ps
+SLVT share                                  1.3% (967 cells)
+Mutants, control                            26 of 30, 19 of 20
+=========================================== ===============================
+
+Every other figure is release 1.0's, in the table below, to the recorded
+digit.
+
 Release 1.0
 -----------
 
@@ -15,9 +48,13 @@ The layout was built in three runs, each from a clean clone at 7 threads
 (detailed routing on 4): stages 1 to 6 by run ``release`` (commit 29446e6),
 stages 7 to 10 by run ``release2`` (20bb352) and the ECO stage and sign-off
 by run ``release3`` (8f10e2f). Every stage's content stamp in those runs is
-the one that the release commit computes, so ``make signoff`` from a clean
-checkout of it builds the same stages. That end-to-end run was not made
-for the release commit itself (run record *Release runs*).
+the one that the release commit computes. Run ``release_clean`` then ran
+``make signoff`` and ``make views`` end to end from a clean checkout of
+commit 1fe911f, whose flow is the release commit's, in 2 h 0 min: it
+rebuilt every database of ``release3`` byte for byte (the global route
+database aside, 16 bytes longer with the same guides), ended ``SIGNOFF
+PASS`` with every figure of ``release3``, and built the same LEF, netlists
+and Liberty models (run record *Release runs*).
 
 The release contains:
 
@@ -36,8 +73,8 @@ The release contains:
 Figures
 -------
 
-Run ``release3`` (``runs/release.rst``, ``runs/signoff.csv``). Figures that
-rest on the SRAMs' typical-only views are estimates.
+Run ``release3`` (``runs/release.rst``), repeated by ``release_clean``.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 =========================================== ===============================
 Figure                                      Release 1.0
@@ -62,10 +99,10 @@ Coverage, mutants                           99.6% / 99.3%, 26 of 30
 Open items
 ----------
 
-``signoff/pending`` is empty. The one open item is the build: the
-release layout was made in three runs as the last fixes landed, and one
-end-to-end ``make signoff`` of the release commit from a clean checkout was
-not run (run record *Release runs*).
+``signoff/pending`` is empty, for both releases. The route and final
+stages still read the constraints before the SPEF, so the input paths of
+their timing reports read up to 16 ps better than sign-off; their
+databases do not depend on it.
 
 Known limits
 ------------
@@ -81,6 +118,8 @@ Known limits
   section *Views*).
 - The power grid is signed off for the bump plan of *Integration notes*,
   section *Power grid*, and one placement of the block on it.
+- The mutants' control score moves between sign-off runs of the same
+  layout: 18 and 19 of 20 (bar 14).
 - Detailed routing runs on 4 threads, because on 7 it outgrew the build
   machine's 47 GB while it cleared the last M3 markers at the grid's via
   stacks.

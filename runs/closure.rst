@@ -293,3 +293,38 @@ shift SS     scan_clk 12019 435.0 377.2 476.5 99.4 49.2
 shift TT     scan_clk 12019 321.3 277.9 347.7 69.8 46.2
 shift FF     scan_clk 12019 259.4 224.5 286.0 61.5 45.8
 ===== ====== ======== ===== ===== ===== ===== ==== ==============
+
+Flow against sign-off on input paths
+------------------------------------
+
+Sign-off read the worst setup 10 to 13.5 ps below the flow's figure after
+the ECO stage in runs ``release``, ``release2`` and ``release3``. In
+``release3`` the flow's worst path was internal (+23.8 ps), and sign-off's
+was an input, ``tst0_ready`` to ``u_output_fifo.head[38]_reg`` (+11.3 ps).
+
+Both time that path with the same SPEF (the flow's ``11_eco.spef`` and
+sign-off's ``SS.spef`` differ only in the date line) and the same cell
+delays, to the picosecond. They differ in the launch: the constraints place each input's
+budget at the register whose clock arrival is nearest the mean
+(``at_mean_arrival`` of the sign-off tool's SDC helper), and the register is
+picked when the constraints are read. Sign-off reads the SPEF first and
+picked ``u_dequantizer.s1_sum[2]_reg`` (420.7 ps at SS). The flow's ECO
+session read the constraints first, on estimated wires, and picked
+``u_cluster_cache.lane_clock_enable_reg`` (404.6 ps at SS), so it launched
+the inputs 16 ps early and read the path at +27.4 ps.
+
+Read in the same session with the SPEF first, the flow picked
+``u_aligner.entry_header[241]_reg`` and read the path at +11.4 ps, against
+sign-off's +11.3. The ECO stage (``flow/eco.tcl``, ``flow/eco_shift.tcl``)
+now reads the SPEF before the constraints. Run ``ecofix`` took stages 1 to
+10 of ``release3`` and ran the ECO stage and sign-off from commit 460720e:
+the stage read -18.6 ps at its start, swapped 538 cells (391 in
+``release3``) and read +16.3 ps after them, short of its 20 ps margin where
+no cell was left to swap; sign-off read +16.5 ps (``SIGNOFF PASS``), so the
+flow and sign-off now agree within 0.2 ps at SS.
+
+The route and final stages (``flow/route.tcl``, ``flow/final.tcl``) still
+read the constraints before the SPEF. Their databases do not depend on it,
+but the input paths in their timing reports read up to 16 ps better than
+sign-off would. The stages up to global route time with estimated wires in
+any case, and pick the registers on them.

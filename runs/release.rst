@@ -180,7 +180,135 @@ Placed cells, utilization                   74,747, 52.2%
 DRC, LVS, router violations                 clean, clean, 0
 =========================================== ===============================
 
-Its figures are recorded in ``runs/signoff.csv``, the views' list in
-``runs/release_manifest.csv``, and its picture and reports in ``runs/``.
-One end-to-end ``make signoff`` of the release commit from a clean
-checkout, which would repeat these three runs in one, was not made.
+Its record and its views' list are ``runs/signoff.csv`` and
+``runs/release_manifest.csv`` as of commit 081992f; release 1.1 replaced
+both (runs ``ecofix`` and ``release11_clean``). Its picture and reports in
+``runs/`` are also those of release 1.1, byte for byte.
+Run ``release_clean`` later repeated these three runs in one, end to end
+from a clean checkout (below).
+
+Run release_clean
+-----------------
+
+Run ``release_clean`` is the end-to-end build of release 1.0: a clean clone
+of commit 1fe911f, whose flow, constraints, configuration and record are
+those of the release commit 081992f (the commits between change only the
+README), with an empty ``build/``, on this machine (15 cores, 47 GB), every
+stage on 7 threads and detailed routing on 4::
+
+   make signoff RUN=release_clean
+   make views RUN=release_clean
+
+It ran from 12:40:47 to 14:41:29 UTC, 7,242 s (2 h 0 min 42 s) in all, with
+a peak of 14.35 GB; ``make views`` found every view built and took 0 s.
+Runs ``ecofix`` and ``release11_clean`` shared the machine for most of that
+time, so the times are longer than on an idle machine.
+
+================== ======== ==========================================
+Stage              Time     Note
+================== ======== ==========================================
+Synthesis          66 s
+Floorplan          11 s
+Power grid         12 s
+Global placement   396 s    timing-driven
+Repair             369 s
+Detailed place     27 s
+Clock tree         487 s
+Global route       621 s
+Detailed route     2,527 s  4 threads, 0 violations
+Final              130 s
+ECO                227 s    391 cells swapped, no routed repair
+Sign-off           1,303 s  ``signoff run``, from the end of the ECO stage
+Own checks, views  1,066 s  ``make signoff-checks views check-views``
+================== ======== ==========================================
+
+``signoff run`` ended ``SIGNOFF PASS hendaye_tcd: 28 passed``, the record
+check among them (every figure within 2% of ``runs/signoff.csv``); the
+project's own checks ended ``SIGNOFF CHECKS PASS`` and the views' checks
+``CHECK VIEWS PASS`` and ``CHECK VIEWS MODEL PASS``.
+
+Every sign-off figure equals that of ``release3`` to the recorded digit
+(setup +11.3 / +121.5 / +176.0 ps, hold +4.2 ps, clock-pin slew 46.2 ps,
+port skew 16.6 ps, IR drop 2.03% / 2.18%, power 98.57 mW, 74,747 placed
+cells, 820 SLVT cells), but one: the mutants' control score read 19 of 20,
+where ``release3`` read 18 of 20; the score moves between sign-off runs
+(*Release notes*, known limits).
+
+Each stage's content stamp equals ``release3``'s, and so does each database
+byte for byte (synthesis netlist, floorplan, placement, tree, detailed
+route, final and ECO), except the global route database: it is 16 bytes
+longer, while its guides and usage files are the same and every later
+database is the same. Of the views, the LEF, both netlists and all twelve
+Liberty models have ``release3``'s checksums. The GDS differs only in its
+time stamps (KLayout's ``LayoutDiff`` finds the two layouts identical), the
+SPEF in its date line, and each SDC in its comment line, which names the run
+and commit.
+
+Run ecofix
+----------
+
+Run ``ecofix`` tried the ECO stage's new order of reading (SPEF before the
+constraints; *Closure of the clock tree and hold repair*, section *Flow
+against sign-off on input paths*). It took stages 1 to 10 of ``release3``
+and ran the ECO stage from a clone of 1fe911f with that change, which is
+commit 460720e, then ``make signoff SIGNOFF_ARGS=--record RUN=ecofix``,
+``make reports pictures`` and ``make views-selftest checks-selftest``. The
+ECO stage read -18.6 ps at its start, swapped 538 cells in 277 s and needed
+no routed repair; ``signoff run`` ended ``SIGNOFF PASS`` (27 passed, the
+record renewed), the project's own checks, the views' checks and both
+self-tests passed. Its ``runs/signoff.csv`` is the record of release 1.1.
+``make reports`` and ``make pictures`` gave the committed CSV files and the
+unit picture byte for byte: the swaps change no count, no SRAM path and no
+clock.
+
+Run release11_clean
+-------------------
+
+Run ``release11_clean`` is the end-to-end build of release 1.1: a clean
+clone of commit 460720e with an empty ``build/``, at the same thread
+counts, with the same two commands as ``release_clean``
+(``RUN=release11_clean``), then ``make reports pictures`` and ``make
+views-selftest checks-selftest``. It ran from 13:12:01 to 15:10:20 UTC,
+7,099 s (1 h 58 min 18 s) in all, with a peak of 14.57 GB, beside
+``release_clean`` for most of that time.
+
+================== ======== ==========================================
+Stage              Time     Note
+================== ======== ==========================================
+Synthesis          63 s
+Floorplan          11 s
+Power grid         13 s
+Global placement   322 s    timing-driven
+Repair             331 s
+Detailed place     25 s
+Clock tree         414 s
+Global route       618 s
+Detailed route     2,486 s  4 threads, 0 violations
+Final              119 s
+ECO                229 s    538 cells swapped, no routed repair
+Sign-off           1,280 s  ``signoff run``, from the end of the ECO stage
+Own checks, views  1,187 s  ``make signoff-checks views check-views``
+================== ======== ==========================================
+
+``signoff run`` ended ``SIGNOFF PASS hendaye_tcd: 28 passed``, with the
+record check (against ``ecofix``'s record); ``SIGNOFF CHECKS PASS``,
+``CHECK VIEWS PASS``, ``CHECK VIEWS MODEL PASS``, ``VIEWS SELFTEST PASS``
+and ``CHECKS SELFTEST PASS`` followed. Its route, final and ECO databases
+are those of ``ecofix`` byte for byte, and its figures are ``ecofix``'s but
+the mutants' control score (19 of 20 against 18 of 20). Its views are
+listed in ``runs/release_manifest.csv``.
+
+=========================================== ===============================
+Figure                                      ``release11_clean``
+=========================================== ===============================
+Setup slack, SS / TT / FF (func)            +16.5 / +122.5 / +176.4 ps
+Hold slack, worst (FF, both modes)          +4.2 ps
+Shift setup, SS                             +2,350 ps
+Clock-pin slew at TT, worst                 46.2 ps
+Port skew, clock skew (func, SS)            16.6 ps, 68.4 ps
+Static IR drop at peak, VDD / VSS           2.03% / 2.18%
+Peak-load power                             98.57 mW
+Placed cells, SLVT cells, utilization       74,747, 967 (1.3%), 52.2%
+DRC, LVS, router violations                 clean, clean, 0
+Mutants, control                            26 of 30, 19 of 20
+=========================================== ===============================

@@ -41,3 +41,9 @@ release2,eco,10.1,0.0,2.3,,0,,74747
 release2,signoff,-3.4,,4.2,,0,10345,74747
 release3,eco,23.8,0.0,2.3,,0,,74747
 release3,signoff,11.3,,4.2,,0,10345,74747
+release_clean,eco,23.8,0.0,2.3,,0,,74747
+release_clean,signoff,11.3,,4.2,,0,10345,74747
+ecofix,eco,16.3,0.0,4.2,,0,,74747
+ecofix,signoff,16.5,,4.2,,0,10345,74747
+release11_clean,eco,16.3,0.0,4.2,,0,,74747
+release11_clean,signoff,16.5,,4.2,,0,10345,74747

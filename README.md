@@ -11,45 +11,56 @@ ASAP7 at 1.1 GHz as the level `hendaye_tcd`, with one decode lane
 
 ![Routed layout by unit](runs/layout_units.png)
 
-The routed layout of release 1.0 (run `release3`), coloured by unit (`make pictures`,
-`scripts/unit_picture.py`). Registers take their unit from their names and
+The routed layout of release 1.1 (run `release11_clean`), coloured by unit
+(`make pictures`, `scripts/unit_picture.py`). Registers take their unit from their names and
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.0 is commit 081992f.** Its layout ends `SIGNOFF PASS` in
-both modes (run `release3`), the project's own checks and the hand-off
-views' checks pass on it, and `doc/release.rst` says what it contains and
-its known limits.
+**Release 1.1 is the commit that records run `release11_clean`; the
+commit after it names its hash.** Release 1.1 is release 1.0 with the ECO
+stage reading the extracted wires before the constraints, so that the flow
+reads setup as sign-off does (setup at SS +16.5 ps against +11.3 ps). A
+clean checkout of its flow (commit 460720e) with an empty `build/` ran
+`make signoff` and `make views` end to end in 1 h 58 min at 7 threads
+(detailed routing on 4), ending `SIGNOFF PASS` in both modes with the
+project's own checks and the hand-off views' checks passing (run
+`release11_clean`).
+
+Release 1.0 is commit 081992f. Its end-to-end run from a clean checkout
+(run `release_clean`, commit 1fe911f, whose flow is 081992f's) rebuilt
+every database of its sign-off byte for byte and repeated every figure.
+`doc/release.rst` says what each release contains and its known limits.
 
 ## Targets and results
 
-Figures come from run `release3`, the sign-off of release 1.0, unless a row
-names another run (`runs/release.rst` gives the runs and their commits).
+Figures come from run `release11_clean`, the end-to-end sign-off of
+release 1.1 at commit 460720e, unless a row names another run
+(`runs/release.rst` gives the runs and their commits).
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput per lane | 124 to 130 cycles per cluster | 124 | bench `+test=workload` |
 | Peak-load window | at least 150 cycles | 155 cycles (6179.8 to 6319.9 ns) | bench `+test=workload` |
-| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +11.3, +121.5, +176.0 ps | `release3` |
-| Hold at SS, TT, FF, both modes | slack 0 | +4.2 ps worst (FF) | `release3` |
-| Shift mode at 200 MHz | closed | setup +2,350 ps, hold +4.2 ps | `release3` |
-| Clock-pin slew at TT | at most 60 ps | 46.2 ps (49.2 ps at SS) | `release3` |
-| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 16.6 ps | `release3` |
-| aclk against clk insertion at SS | within 30 ps | aclk 14.7 ps behind | `release3` (`make check-clock-insertion`) |
-| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.18% (2.72%) | `release3` |
-| Peak-load power | reported | 98.57 mW: cells 38.62, SRAMs 52.56, passing bus 7.39 | `release3` |
-| Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 306.9 ps at SS | `release3` |
-| DRC, LVS, routing | clean | clean, clean, 0 router violations | `release3` |
-| Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,778 of 38,779 compare points and rests one (`u_decoder.buffer_line[0]`) on 64 random runs of 20,000 cycles; gate simulation passes | `release3` |
-| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `release3` |
-| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `release3` (`make check-floorplan-final`) |
-| SLVT share | at most 25% of cells | 1.1% (820 of 74,747) | `release3` (`make check-floorplan-final`) |
-| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release3` (`make check-scan`) |
-| Placed cells | about 65,000 after synthesis plus about 15% | 74,747 (5,574 hold buffers) | `release3` |
-| Hand-off views | built and checked | every view; models within 2 ps of the flat block | `release3` (`make check-views`) |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release3` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `release3` |
+| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +16.5, +122.5, +176.4 ps | `release11_clean` |
+| Hold at SS, TT, FF, both modes | slack 0 | +4.2 ps worst (FF) | `release11_clean` |
+| Shift mode at 200 MHz | closed | setup +2,350 ps, hold +4.2 ps | `release11_clean` |
+| Clock-pin slew at TT | at most 60 ps | 46.2 ps (49.2 ps at SS) | `release11_clean` |
+| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 16.6 ps | `release11_clean` |
+| aclk against clk insertion at SS | within 30 ps | aclk 14.7 ps behind | `release11_clean` (`make check-clock-insertion`) |
+| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.18% (2.72%) | `release11_clean` |
+| Peak-load power | reported | 98.57 mW: cells 38.62, SRAMs 52.56, passing bus 7.39 | `release11_clean` |
+| Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 306.9 ps at SS | `release11_clean` |
+| DRC, LVS, routing | clean | clean, clean, 0 router violations | `release11_clean` |
+| Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,778 of 38,779 compare points and rests one (`u_decoder.buffer_line[0]`) on 64 random runs of 20,000 cycles; gate simulation passes | `release11_clean` |
+| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `release11_clean` |
+| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `release11_clean` (`make check-floorplan-final`) |
+| SLVT share | at most 25% of cells | 1.3% (967 of 74,747) | `release11_clean` (`make check-floorplan-final`) |
+| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release11_clean` (`make check-scan`) |
+| Placed cells | about 65,000 after synthesis plus about 15% | 74,747 (5,574 hold buffers) | `release11_clean` |
+| Hand-off views | built and checked | every view; models within 2 ps of the flat block | `release11_clean` (`make check-views`) |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release11_clean` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (18 of 20 in `ecofix`, the same layout) | `release11_clean` |
 
 This is one level, so there is no flat timing across a hierarchy to run.
 
@@ -69,8 +80,18 @@ This is one level, so there is no flat timing across a hierarchy to run.
   bumps with two-column via stacks, detailed route, fill, and an ECO stage
   that swaps thresholds and repairs what is left with routed buffers.
 - Sign-off of the routed layout in both modes (`SIGNOFF PASS`, run
-  `release3`), with the project's own checks (`make signoff-checks`) and
-  the views' checks passing on the same layout.
+  `release11_clean`), with the project's own checks (`make signoff-checks`)
+  and the views' checks passing on the same layout.
+- The end-to-end build of each release from a clean checkout with an empty
+  `build/`: `make signoff` and `make views` at 7 threads (detailed routing
+  on 4), 2 h 0 min for release 1.0 (`release_clean`) and 1 h 58 min for
+  release 1.1 (`release11_clean`), both on a machine shared by the two runs
+  (`runs/release.rst`).
+- The gap between the flow's setup and sign-off's (10 to 13.5 ps in the
+  runs of release 1.0): the ECO stage picked the register that places the
+  input budgets before reading the SPEF. It now reads the SPEF first, and
+  the two read 16.3 and 16.5 ps (`runs/closure.rst`, section *Flow against
+  sign-off on input paths*).
 - The clock-pin slew (46.2 ps at TT against 60), with the cause in
   `runs/closure.rst`: two 25 fF SRAM clock pins on one leaf.
 - The hold repair and the placed count: 5,574 hold buffers against 16,686,
@@ -87,11 +108,12 @@ This is one level, so there is no flat timing across a hierarchy to run.
 
 `signoff/pending` is empty: every sign-off check passes.
 
-- The release layout was built in three runs from clean clones, stage by
-  stage, as the fixes of the last two sign-offs landed (`runs/release.rst`).
-  Every stage's content stamp in them is the release commit's, and an
-  earlier pair of clean runs repeated stages 1 to 7 byte for byte, but one
-  end-to-end `make signoff` of the release commit itself was not run.
+- The route and final stages still read the constraints before the SPEF,
+  so the input paths in their timing reports read up to 16 ps better than
+  sign-off; their databases do not depend on it, and the ECO stage, which
+  decides the last repairs, reads as sign-off does.
+- The mutants' control score moves between sign-off runs of the same
+  layout (18 or 19 of 20; the bar is 14).
 - One lane gives one triangle per cycle for the block, where the
   requirements describe two with the planned two lanes.
 - The SRAMs have typical-only views (10% derate), so every SRAM figure is
@@ -121,8 +143,7 @@ Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
 exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
-The RTL is that of commit 6002aa4. Run `release3` built stages 1 to 6 with
-the flow of commit 29446e6 (run `release`), stages 7 to 10 with 20bb352 (run
-`release2`) and the ECO stage with 8f10e2f, all of which compute the same
-stage stamps as the release commit. CI passed on a clean clone of ccefddf
+The RTL is that of commit 6002aa4. Run `release11_clean` built every stage
+and the views from a clean checkout of commit 460720e; the commits after it
+change only records and documents. CI passed on a clean clone of ccefddf
 in 9 min 59 s.
