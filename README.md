@@ -16,8 +16,7 @@ The routed layout of release 1.1 (run `release11_clean`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.1 is the commit that records run `release11_clean`; the
-commit after it names its hash.** Release 1.1 is release 1.0 with the ECO
+**Release 1.1 is commit 01ea368.** Release 1.1 is release 1.0 with the ECO
 stage reading the extracted wires before the constraints, so that the flow
 reads setup as sign-off does (setup at SS +16.5 ps against +11.3 ps). A
 clean checkout of its flow (commit 460720e) with an empty `build/` ran
