@@ -144,5 +144,5 @@ from the committed files.
 
 The RTL is that of commit 6002aa4. Run `release11_clean` built every stage
 and the views from a clean checkout of commit 460720e; the commits after it
-change only records and documents. CI passed on a clean clone of ccefddf
-in 9 min 59 s.
+change only records and documents. CI passed on a clean clone of 8d23309
+in 10 min 19 s, with an empty home folder.
