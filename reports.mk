@@ -5,7 +5,7 @@ PICTURES_DIR ?= build/pictures
 CELL_STAGES := 2_floorplan 4_global_place 5_repair 6_place 7_1_cts 7_cts 8_1_global_route 8_global_route \
   9_route 10_final 11_eco
 
-.PHONY: reports pictures
+.PHONY: reports pictures clock-drive
 
 # Cells added by each stage, hold buffers by path group, SRAM clocks, and
 # clock-pin slew and skew in both modes at each corner
@@ -23,6 +23,13 @@ reports: $(B)/11_eco.odb
 	  CLOCKS_MODE=$$mode CLOCKS_CORNER=$$corner CLOCKS_OUT=$(REPORTS_DIR)/clocks.csv \
 	    $(OPENROAD) -log $(REPORTS_DIR)/clocks_$${mode}_$$corner.log scripts/report_clocks.tcl || exit 1; \
 	done; done
+
+# Worst slacks with the clock pins driven by stronger buffers than the
+# constraints' BUFx2
+clock-drive: $(B)/11_eco.odb
+	mkdir -p $(REPORTS_DIR)
+	CLOCK_DRIVE_OUT=$(REPORTS_DIR)/clock_drive.csv $(OPENROAD) -log $(REPORTS_DIR)/clock_drive.log \
+	  scripts/report_clock_drive.tcl
 
 # The routed layout coloured by unit, small for the README and large for runs/
 pictures: $(B)/11_eco.odb

@@ -134,6 +134,15 @@ clocks. Inside the block the ``aclk`` tree is delayed at its root so that its
 mean insertion follows the ``clk`` tree's within 30 ps at the slow corner. The
 constraints use 27 ps setup and 8 ps hold uncertainty on each clock.
 
+The constraints drive each clock pin with a ``BUFx2_ASAP7_75t_R`` (146 ps
+transition at the ``clk`` pin at SS). ``make clock-drive`` times the layout
+again with stronger drivers on ``clk`` and ``aclk``, in one session at SS
+and FF (``runs/clock_drive.csv``, run ``release11_clean``): the worst hold
+inside the block stays at +4.2 ps at FF, and the worst setup at SS, which
+starts at inputs, rises from +16.6 ps with ``BUFx2`` (sign-off's session
+reads +16.5) to +20.3 with ``BUFx4``, +23.2 with ``BUFx12f`` and +23.8 ps
+with ``BUFx24``.
+
 Your chip's clock tree must balance these insertion delays, from the pin to
 the registers' clock pins, measured on the routed, extracted block
 (``make reports``, ``scripts/report_clocks.tcl``):

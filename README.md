@@ -133,6 +133,7 @@ Python 3 and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
 | `make signoff` | Every stage, `signoff run signoff/hendaye_tcd.toml`, the project's own checks (`make signoff-checks`) and the hand-off views with their checks (`make views check-views`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views`, `make check-views`, `make views-selftest` | The hand-off views into `build/views/`, their checks, and each check on a bad input |
 | `make reports`, `make pictures` | Cells by stage, hold buffers by path group, SRAM clocks, clock slew and skew per mode and corner; the layout by unit |
+| `make clock-drive` | Worst slacks with the clock pins driven by stronger buffers than the constraints' (`runs/clock_drive.csv`) |
 | `make checks-selftest` | Runs each of the project's own sign-off checks on a bad input, which must fail |
 | `make sources` | Copies the bump feed points of the power grid step into the sign-off configuration |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` |
