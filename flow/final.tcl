@@ -3,7 +3,6 @@ source flow/setup.tcl
 read_stage 9_route
 set_parasitics_and_dont_use
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 set block [ord::get_db_block]
 
 # Fill the empty sites of every row
@@ -43,6 +42,10 @@ write_spef $build/10_final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/10_final.spef
 }
+# Read the constraints after the SPEF, as sign-off does, so that the port
+# budgets count from the register nearest the mean arrival on the extracted
+# wires (see flow/eco.tcl)
+read_constraints $::env(SDC_FUNC)
 check_constrained final
 report_clock_skew -digits 1 > $build/reports/10_final.skew.rpt
 report_clock_tree 10_final

@@ -3,7 +3,6 @@ source flow/setup.tcl
 read_stage 8_global_route
 set_parasitics_and_dont_use
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 if {![grt::have_routes]} {
   error "route: the database holds no global route"
 }
@@ -42,5 +41,9 @@ write_spef $build/9_route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/9_route.spef
 }
+# Read the constraints after the SPEF, as sign-off does, so that the port
+# budgets count from the register nearest the mean arrival on the extracted
+# wires (see flow/eco.tcl)
+read_constraints $::env(SDC_FUNC)
 report_clock_tree 9_route
 report_stage 9_route
