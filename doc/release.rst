@@ -99,10 +99,12 @@ Coverage, mutants                           99.6% / 99.3%, 26 of 30
 Open items
 ----------
 
-``signoff/pending`` is empty, for both releases. The route and final
-stages still read the constraints before the SPEF, so the input paths of
+``signoff/pending`` is empty, for both releases. In both, the route and
+final stages read the constraints before the SPEF, so the input paths of
 their timing reports read up to 16 ps better than sign-off; their
-databases do not depend on it.
+databases do not depend on it. Commit dab833f, after release 1.1, reads
+them in sign-off's order, and run ``release12_clean`` built it end to end
+with release 1.1's databases and figures.
 
 Known limits
 ------------

@@ -323,8 +323,9 @@ the stage read -18.6 ps at its start, swapped 538 cells (391 in
 no cell was left to swap; sign-off read +16.5 ps (``SIGNOFF PASS``), so the
 flow and sign-off now agree within 0.2 ps at SS.
 
-The route and final stages (``flow/route.tcl``, ``flow/final.tcl``) still
-read the constraints before the SPEF. Their databases do not depend on it,
-but the input paths in their timing reports read up to 16 ps better than
-sign-off would. The stages up to global route time with estimated wires in
-any case, and pick the registers on them.
+The route and final stages (``flow/route.tcl``, ``flow/final.tcl``) then
+read the constraints after the SPEF too, from commit dab833f on. Their
+databases are written before extraction and do not depend on it; their
+timing reports had read the input paths up to 16 ps better than sign-off.
+The stages up to global route time with estimated wires in any case, and
+pick the registers on them.

@@ -312,3 +312,42 @@ Placed cells, SLVT cells, utilization       74,747, 967 (1.3%), 52.2%
 DRC, LVS, router violations                 clean, clean, 0
 Mutants, control                            26 of 30, 19 of 20
 =========================================== ===============================
+
+Run release12_clean
+-------------------
+
+Run ``release12_clean`` built commit dab833f end to end, as
+``release11_clean`` built 460720e: the route and final stages of dab833f
+read the constraints after the SPEF, which changes their timing reports
+only. It ran alone on the machine, from 15:38:16 to 17:38:48 UTC, 7,232 s
+(2 h 0 min 32 s), with a peak of 13.96 GB.
+
+================== ======== ==========================================
+Stage              Time     Note
+================== ======== ==========================================
+Synthesis          68 s
+Floorplan          15 s
+Power grid         13 s
+Global placement   399 s    timing-driven
+Repair             374 s
+Detailed place     30 s
+Clock tree         454 s
+Global route       578 s
+Detailed route     2,656 s  4 threads, 0 violations
+Final              132 s
+ECO                268 s    538 cells swapped, no routed repair
+Sign-off           1,153 s  ``signoff run``, from the end of the ECO stage
+Own checks, views  1,091 s  ``make signoff-checks views check-views``
+================== ======== ==========================================
+
+The route and final stages now report -18.6 ps at SS before the ECO stage,
+as the ECO stage reads at its start (they had reported +23.8 ps in
+``release3``). ``signoff run`` ended ``SIGNOFF PASS hendaye_tcd: 28
+passed`` with the record check, and ``SIGNOFF CHECKS PASS``, ``CHECK VIEWS
+PASS`` and ``CHECK VIEWS MODEL PASS`` followed. The route, final and ECO
+databases are ``release11_clean``'s byte for byte (the global route
+database differs between runs, here by 248 bytes of length, with the same
+guides),
+every sign-off figure is the same but the mutants' control score (18 of 20,
+against 19), and the LEF, netlists and Liberty models have the same
+checksums.

@@ -59,7 +59,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Placed cells | about 65,000 after synthesis plus about 15% | 74,747 (5,574 hold buffers) | `release11_clean` |
 | Hand-off views | built and checked | every view; models within 2 ps of the flat block | `release11_clean` (`make check-views`) |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release11_clean` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (18 of 20 in `ecofix`, the same layout) | `release11_clean` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (18 of 20 in `ecofix` and `release12_clean`, the same layout) | `release11_clean` |
 
 This is one level, so there is no flat timing across a hierarchy to run.
 
@@ -90,7 +90,9 @@ This is one level, so there is no flat timing across a hierarchy to run.
   runs of release 1.0): the ECO stage picked the register that places the
   input budgets before reading the SPEF. It now reads the SPEF first, and
   the two read 16.3 and 16.5 ps (`runs/closure.rst`, section *Flow against
-  sign-off on input paths*).
+  sign-off on input paths*). The route and final stages' reports read the
+  same way from commit dab833f on, whose end-to-end run (`release12_clean`)
+  rebuilt release 1.1's databases byte for byte.
 - The clock-pin slew (46.2 ps at TT against 60), with the cause in
   `runs/closure.rst`: two 25 fF SRAM clock pins on one leaf.
 - The hold repair and the placed count: 5,574 hold buffers against 16,686,
@@ -107,10 +109,6 @@ This is one level, so there is no flat timing across a hierarchy to run.
 
 `signoff/pending` is empty: every sign-off check passes.
 
-- The route and final stages still read the constraints before the SPEF,
-  so the input paths in their timing reports read up to 16 ps better than
-  sign-off; their databases do not depend on it, and the ECO stage, which
-  decides the last repairs, reads as sign-off does.
 - The mutants' control score moves between sign-off runs of the same
   layout (18 or 19 of 20; the bar is 14).
 - One lane gives one triangle per cycle for the block, where the
@@ -144,6 +142,9 @@ exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
 The RTL is that of commit 6002aa4. Run `release11_clean` built every stage
-and the views from a clean checkout of commit 460720e; the commits after it
-change only records and documents. CI passed on a clean clone of 8d23309
+and the views from a clean checkout of commit 460720e. Commit dab833f
+changed only the timing reports of the route and final stages, and run
+`release12_clean` built it end to end from a clean checkout with the same
+databases and figures; the commits after it change only records and
+documents. CI passed on a clean clone of 8d23309
 in 10 min 19 s, with an empty home folder.
