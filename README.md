@@ -146,5 +146,5 @@ and the views from a clean checkout of commit 460720e. Commit dab833f
 changed only the timing reports of the route and final stages, and run
 `release12_clean` built it end to end from a clean checkout with the same
 databases and figures; the commits after it change only records and
-documents. CI passed on a clean clone of 8d23309
-in 10 min 19 s, with an empty home folder.
+documents. CI passed on a clean clone of dab833f
+in 10 min 6 s, with an empty home folder.
