@@ -13,7 +13,8 @@ than sign-off. With the new order the stage reads the worst setup within
 0.2 ps of sign-off and swaps the input paths under its 20 ps margin too
 (538 cells to SLVT, against 391). The RTL, constraints, floorplan, tree,
 routing and views are otherwise those of release 1.0, and the stages before
-the ECO stage build the same databases byte for byte. The README names the
+the ECO stage build the same databases byte for byte, the global route
+database aside (its bytes vary between runs; its guides do not). The README names the
 commit of the release.
 
 Run ``release11_clean`` built release 1.1 end to end from a clean checkout

@@ -27,7 +27,9 @@ project's own checks and the hand-off views' checks passing (run
 
 Release 1.0 is commit 081992f. Its end-to-end run from a clean checkout
 (run `release_clean`, commit 1fe911f, whose flow is 081992f's) rebuilt
-every database of its sign-off byte for byte and repeated every figure.
+every database of its sign-off byte for byte but the global route's (same
+guides, different bytes) and repeated every figure but the mutants'
+control score (19 of 20 against 18).
 `doc/release.rst` says what each release contains and its known limits.
 
 ## Targets and results
@@ -145,6 +147,6 @@ The RTL is that of commit 6002aa4. Run `release11_clean` built every stage
 and the views from a clean checkout of commit 460720e. Commit dab833f
 changed only the timing reports of the route and final stages, and run
 `release12_clean` built it end to end from a clean checkout with the same
-databases and figures; the commits after it change only records and
+route, final and ECO databases and the same figures (control score aside); the commits after it change only records and
 documents. CI passed on a clean clone of dab833f
 in 10 min 6 s, with an empty home folder.
