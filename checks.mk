@@ -73,8 +73,8 @@ check-clock-slew:
 	done; \
 	[ -z "$$failed" ] || { echo "clock_slew: failed in$$failed"; exit 1; }
 
-# Peak-load power split and IR drop per rail at 1.25 times peak, from the
-# sign-off run and the netlist of its database
+# Peak-load power split, each macro's share, and IR drop per rail at 1.25
+# times peak, from the sign-off run and the netlist of its database
 check-power-ir:
 	@$(write_netlist)
 	python3 scripts/checks/power_ir.py --signoff $(SIGNOFF_OUT) --netlist $(SCAN_NETLIST)
@@ -117,14 +117,28 @@ checks-selftest:
 	@$(call expect_fail,env CHECK_DB=$(SELFTEST_DB) CHECK_MODE=func CHECK_CORNERS=SS \
 	  CHECK_EXTRA_SDC=$(SELFTEST)/slew_limit.sdc $(CHECK_SESSION) scripts/checks/clock_slew.tcl,clock_slew_limit,over the limit)
 
-	@# power and IR: a made-up run with a rail over the limit, and one without its IR items
-	@mkdir -p $(SELFTEST)/run/power
-	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_pass_pipe.pass_out_reg[0]\tSDFHx1_ASAP7_75t_L\t0.004\t0.001\t0\t0.005\n' \
-	  > $(SELFTEST)/run/power/instances.tsv
-	@printf '%s\n' '{"verdict": "FAIL", "figures": {"power_mw": 95.0, "macro_power_mw": 22.0}, "checks": {"power": {"status": "pass", "items": []}, "ir": {"status": "fail", "items": [{"name": "drop/VDD", "status": "fail", "text": "2.5 % (at most 2.4), 17.5 mV at u_x (10, 20)"}, {"name": "drop/VSS", "status": "pass", "text": "1.8 % (at most 2.4), 12.6 mV at u_y (30, 40)"}]}}}' \
+	@# power and IR: a made-up run with a rail over the limit, one without its
+	@# IR items, one whose table lacks a macro and one whose parts do not add up
+	@mkdir -p $(SELFTEST)/run/power $(SELFTEST)/run/activity
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n%s\n%s\n%s\n%s\n' \
+	  'u_pass_pipe.pass_out_reg[0]	SDFHx1_ASAP7_75t_L	0.004	0.001	0	0.005' \
+	  'u_x	INVx1_ASAP7_75t_L	0.001	0.001	0	0.002' \
+	  'u_ram	fakeram_256x128	0.003	0	0	0.003' \
+	  'u_file	fakeregfile_128x64	0.006	0	0	0.006' > $(SELFTEST)/run/power/instances.tsv
+	@printf '%s\n' 'set "::so::activity(u_ram.ce_in)" {1e+07 0.5}' 'set "::so::activity(u_ram.we_in)" {1e+07 0.25}' \
+	  'set "::so::activity(u_file.ren_in)" {0 1}' 'set "::so::activity(u_file.wen_in)" {1e+07 0.5}' \
+	  > $(SELFTEST)/run/activity/activity.tcl
+	@printf '%s\n' '{"verdict": "FAIL", "figures": {"power_mw": 22.0, "macro_power_mw": 15.0}, "checks": {"power": {"status": "pass", "items": []}, "ir": {"status": "fail", "items": [{"name": "drop/VDD", "status": "fail", "text": "2.5 % (at most 2.4), 17.5 mV at u_x (10, 20)"}, {"name": "drop/VSS", "status": "pass", "text": "1.8 % (at most 2.4), 12.6 mV at u_y (30, 40)"}]}}}' \
 	  > $(SELFTEST)/run/report.json
-	@printf '%s\n' ' SDFHx1_ASAP7_75t_L \u_pass_pipe.pass_out_reg[0]  (.CLK(clk_core), .QN(pass_q));' > $(SELFTEST)/run/bus.v
+	@printf '%s\n' ' SDFHx1_ASAP7_75t_L \u_pass_pipe.pass_out_reg[0]  (.CLK(clk_core), .QN(pass_q));' \
+	  ' fakeram_256x128 u_ram (.clk(clk_core));' ' fakeregfile_128x64 u_file (.wclk(clk_core));' > $(SELFTEST)/run/bus.v
 	@$(call expect_fail,python3 scripts/checks/power_ir.py --signoff $(SELFTEST)/run --netlist $(SELFTEST)/run/bus.v,power_ir_over,rails over)
+	@rm -rf $(SELFTEST)/run_no_macro && cp -r $(SELFTEST)/run $(SELFTEST)/run_no_macro && \
+	  sed -i '/^u_file/d' $(SELFTEST)/run_no_macro/power/instances.tsv
+	@$(call expect_fail,python3 scripts/checks/power_ir.py --signoff $(SELFTEST)/run_no_macro --netlist $(SELFTEST)/run/bus.v,power_ir_no_macro,has no row for macro u_file)
+	@rm -rf $(SELFTEST)/run_sum && cp -r $(SELFTEST)/run $(SELFTEST)/run_sum && \
+	  sed -i 's/"power_mw": 22.0/"power_mw": 23.0/' $(SELFTEST)/run_sum/report.json
+	@$(call expect_fail,python3 scripts/checks/power_ir.py --signoff $(SELFTEST)/run_sum --netlist $(SELFTEST)/run/bus.v,power_ir_sum,do not add up)
 	@sed 's/"drop\//"rail\//g' $(SELFTEST)/run/report.json > $(SELFTEST)/run/report.edited && \
 	  mv $(SELFTEST)/run/report.edited $(SELFTEST)/run/report.json
 	@$(call expect_fail,python3 scripts/checks/power_ir.py --signoff $(SELFTEST)/run --netlist $(SELFTEST)/run/bus.v,power_ir_no_rails,no drop/NET item)

@@ -286,24 +286,52 @@ Peak-load power and IR drop
 
 Peak load is the lane emitting in each cycle while the cache fills in each
 cycle that the lane leaves free and the passing bus carries random data. The
-sign-off run measures it over the peak window of the testbench's workload
-run, with each ``fakeram_256x128`` counted at 4 mW and each
-``fakeregfile_128x64`` at 2 mW when accessed in each cycle (estimates).
+testbench's workload run holds it for 155 cycles, its peak window, and the
+sign-off run measures the block over that window on the final netlist with
+extracted parasitics.
+
+The specification counts each ``fakeram_256x128`` at 4 mW and each
+``fakeregfile_128x64`` at 2 mW when accessed in every cycle. In the peak
+window each cache bank is enabled in 99.4% of cycles (92.2% of cycles
+write), and each vertex-store macro reads in every cycle and writes in
+41.6%, so the full figure applies. Budget your chip's power with this split
+(run ``release11_clean``, SRAM figures are estimates):
 
 =============================================== ========================
 Share of peak-load power                        Power
 =============================================== ========================
-Standard cells, passing bus excluded            38.62 mW (39.2%)
-SRAM macros (seven, estimate)                   52.56 mW (53.3%)
-Passing bus (4,621 cells: registers,            7.39 mW (7.5%)
+Standard cells, passing bus excluded            38.62 mW (56.8%)
+SRAM macros, 4 x 4 mW and 3 x 2 mW              22.00 mW (32.3%)
+Passing bus (4,621 cells: registers,            7.39 mW (10.9%)
 repeaters and their clock)
-Total                                           98.57 mW
+Total                                           68.02 mW
 =============================================== ========================
+
+The sign-off run adds the specification's figure to each macro's own
+Liberty power. The kit's SRAM views already charge 1.345 pJ on every edge
+of each clock pin (``clk``, or ``rclk`` and ``wclk``), so the SRAM load is
+counted twice there:
+
+====================== ========= ================ ================ ================
+Macro                  Instances View, each       Added, each      Sign-off, all
+====================== ========= ================ ================ ================
+``fakeram_256x128``    4         3.07 to 3.08 mW  4.00 mW          28.29 mW
+``fakeregfile_128x64`` 3         6.08 to 6.09 mW  2.00 mW          24.26 mW
+All seven                        30.56 mW         22.00 mW         52.56 mW
+====================== ========= ================ ================ ================
+
+With the SRAMs at 52.56 mW the sign-off total is 98.57 mW (cells 38.62 mW,
+passing bus 7.39 mW). ``make signoff-checks`` prints both splits and each
+macro's share, and fails when the power table lacks a macro or the parts do
+not add up to the run's total.
 
 The limit is 3% per rail at 1.25 times peak-load power, which is 2.4% at peak
 load because static drop is linear in current. At the typical supply of
 0.70 V that is 16.8 mV at peak load and 21 mV at 1.25 times peak load. The
-grid is signed off on these figures:
+grid is signed off on these figures, measured at the sign-off total of
+98.57 mW. That load is 30.56 mW above the specification's count, all of it
+drawn at the seven macros, so the drops are conservative for the peak load
+that the specification defines:
 
 ========== ======================= ======================= =======================
 Rail       Limit at peak load      Drop at peak load       Drop at 1.25 times
@@ -321,7 +349,8 @@ Limits of the views
 -------------------
 
 - The SRAMs have typical views only. Their timing at SS and FF carries a 10%
-  derate, and their power is the views' figure, so these parts are estimates.
+  derate, and their power is the specification's count, so these parts are
+  estimates.
 - The timing models describe one placement of the block with its own grid and
   the clocks' insertion delays above. They hold for the outline, pins and
   budgets of this release only.

@@ -49,8 +49,9 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Clock-pin slew at TT | at most 60 ps | 46.2 ps (49.2 ps at SS) | `release11_clean` |
 | Port registers against their mean arrival | within 5% of the period (45.5 ps) | 16.6 ps | `release11_clean` |
 | aclk against clk insertion at SS | within 30 ps | aclk 14.7 ps behind | `release11_clean` (`make check-clock-insertion`) |
-| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.18% (2.72%) | `release11_clean` |
-| Peak-load power | reported | 98.57 mW: cells 38.62, SRAMs 52.56, passing bus 7.39 | `release11_clean` |
+| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.18% (2.72%), at the signed-off 98.57 mW | `release11_clean` |
+| Peak-load power, SRAMs as the specification counts them | reported | 68.02 mW: cells 38.62, SRAMs 22.00 (4 x 4 mW and 3 x 2 mW, each accessed in every cycle), passing bus 7.39 | `release11_clean` |
+| Peak-load power as signed off | reported | 98.57 mW: the SRAMs at 52.56, their views' 30.56 mW plus the specification's 22.00 | `release11_clean` |
 | Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 306.9 ps at SS | `release11_clean` |
 | DRC, LVS, routing | clean | clean, clean, 0 router violations | `release11_clean` |
 | Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,778 of 38,779 compare points and rests one (`u_decoder.buffer_line[0]`) on 64 random runs of 20,000 cycles; gate simulation passes | `release11_clean` |
