@@ -11,7 +11,7 @@ module tcd_tb;
   localparam int MAX_TAINT = 64;
   localparam int TAINT_QUIET = 48;
   localparam int PEAK_CYCLES = 150;
-  localparam int CLASSES = 14;
+  localparam int CLASSES = 15;
 
   // request states
   localparam byte QUEUED = 0;
@@ -406,10 +406,10 @@ module tcd_tb;
       pool[k][pool_size[k]] = c;
       pool_size[k]++;
     end
-    say($sformatf("loaded %0d clusters; per class %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", clusters,
+    say($sformatf("loaded %0d clusters; per class %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", clusters,
                   pool_size[0], pool_size[1], pool_size[2], pool_size[3], pool_size[4], pool_size[5],
                   pool_size[6], pool_size[7], pool_size[8], pool_size[9], pool_size[10], pool_size[11],
-                  pool_size[12], pool_size[13]));
+                  pool_size[12], pool_size[13], pool_size[14]));
   endtask
 
   // Clock generation
@@ -1723,6 +1723,115 @@ module tcd_tb;
       fail($sformatf("STATUS 0x%08h: block busy stays 1 after every fill ended", status));
   endtask
 
+  // Bring L1_ERRORS to stop with misses whose lines all fail, then one miss with fewer failing lines
+  task automatic l1_errors_up_to(input int stop, input int image, ref logic [24:0] ids [$], ref int next);
+    int remainder;
+    l1.error_eligible[image] = 1'b1;
+    l1.error_percent = 100;
+
+    // Send no more requests than can fail 16 lines each, as a hit adds none
+    while (stop - expected[L1_ERRORS] >= 16) begin
+      int batch;
+      batch = (stop - expected[L1_ERRORS]) / 16;
+      for (int k = 0; k < batch; k++) begin
+        while (send_id.size() >= 2)
+          step(1);
+        send(ids[next % ids.size()], 1'b1);
+        next++;
+      end
+      wait_until_idle("misses with failing lines");
+    end
+    l1.error_percent = 0;
+    wait_taint_clear();
+
+    // Fail lines 0 to remainder-1 of a cluster never fetched before
+    remainder = stop - expected[L1_ERRORS];
+    if (remainder > 0) begin
+      logic [24:0] id;
+      id = fresh_id(image);
+      l1.force_cluster = id;
+      l1.force_lines = 16'((1 << remainder) - 1);
+      l1.force_active = 1'b1;
+      send(id, 1'b1);
+      wait_until_idle("a miss with some failing lines");
+      if (l1.force_lines != 0)
+        fail("the L1 model never returned the failing lines");
+      l1.force_active = 1'b0;
+      wait_taint_clear();
+    end
+    if (expected[L1_ERRORS] != stop)
+      fail($sformatf("L1_ERRORS expected at %0d, reached %0d", stop, expected[L1_ERRORS]));
+  endtask
+
+  // L1_ERRORS carries into its upper 16 bits exactly
+  task automatic l1_error_carry();
+    logic [24:0] ids [$];
+    int stops [0:6];
+    int image;
+    int next;
+    logic [31:0] value;
+    stops = '{65520, 65534, 65535, 65536, 65537, 65538, 65600};
+    wait_until_idle("before the L1 error carry");
+    wait_taint_clear();
+    check_must_miss();
+    check_counters("before the L1 error carry");
+    say("misses whose 16 lines all fail until L1_ERRORS passes 65536");
+    invalidate();
+    clear_counters();
+    tester0.mode = 0;
+    tester1.mode = 0;
+    l1.req_ready_percent = 100;
+    l1.rsp_stall_percent = 0;
+    l1.latency_min = 3;
+    l1.latency_max = 3;
+    for (int c = 0; c < clusters; c++)
+      l1.error_eligible[c] = 1'b0;
+    image = pool[1][0];
+    for (int i = 0; i < 16; i++)
+      ids.push_back(fresh_id(image));
+    next = 0;
+    foreach (stops[s]) begin
+      l1_errors_up_to(stops[s], image, ids, next);
+      step(4);
+      reg_read(COUNTER_BASE + 12'(4 * L1_ERRORS), value);
+      if (value != 32'(stops[s]))
+        fail($sformatf("L1_ERRORS reads %0d after %0d failing lines", value, stops[s]));
+      check_counters($sformatf("L1_ERRORS at %0d", stops[s]));
+    end
+    l1.error_eligible[image] = 1'b0;
+  endtask
+
+  // L1_DROPPED carries into its upper 16 bits exactly, at one unexpected response per cycle
+  task automatic l1_dropped_carry();
+    int stops [0:5];
+    logic [31:0] value;
+    stops = '{65534, 65535, 65536, 65537, 65538, 65600};
+    say("unexpected L1 responses on an idle block until L1_DROPPED passes 65536");
+    wait_until_idle("before the L1 dropped carry");
+    wait_taint_clear();
+    clear_counters();
+    l1.req_ready_percent = 100;
+    l1.rsp_stall_percent = 0;
+    l1.latency_min = 3;
+    l1.latency_max = 3;
+    foreach (stops[s]) begin
+      int need;
+      need = stops[s] - expected[L1_DROPPED];
+
+      // Count the responses as lines in flight that the block must drop
+      l1_outstanding += need;
+      stale_left += need;
+      l1.unexpected_left = need;
+      wait_until_idle("unexpected responses", need + 1000);
+      if (expected[L1_DROPPED] != stops[s])
+        fail($sformatf("L1_DROPPED expected at %0d, reached %0d", stops[s], expected[L1_DROPPED]));
+      reg_read(COUNTER_BASE + 12'(4 * L1_DROPPED), value);
+      if (value != 32'(stops[s]))
+        fail($sformatf("L1_DROPPED reads %0d after %0d unexpected responses", value, stops[s]));
+      check_counters($sformatf("L1_DROPPED at %0d", stops[s]));
+    end
+  endtask
+
   // L1 errors on header, vertex, topology and unneeded lines, then a retry of the same cluster
   task automatic test_l1_errors();
     int images [0:7];
@@ -1826,6 +1935,8 @@ module tcd_tb;
     wait_until_idle("random errors");
     set_clean_errors(0);
     retry_errored();
+    l1_error_carry();
+    l1_dropped_carry();
     end_of_run();
   endtask
 
@@ -2998,6 +3109,65 @@ module tcd_tb;
     end
   endtask
 
+  // Sums of exactly zero at every corner and axis give +0.0 and count no range error
+  task automatic review_zero_sums();
+    logic [31:0] range_before;
+    logic [31:0] range_after;
+    int zero_triangles;
+    int beats;
+    wait_until_idle("before the zero sums");
+
+    // Require triangles that are +0.0 at every corner
+    zero_triangles = 0;
+    beats = 0;
+    for (int i = 0; i < pool_size[14]; i++) begin
+      int image;
+      image = pool[14][i];
+      beats += beats_of(image);
+      if (error_end(image) || range_beats(image) != 0)
+        fail($sformatf("zero-sum cluster %0d has an error or a range error", image));
+      for (int j = 0; j < good_beats(image); j++) begin
+        logic [17:0] corners;
+        bit all_zero;
+        corners = triangle_mem[image*128 + j];
+        all_zero = 1'b1;
+        for (int corner = 0; corner < 3; corner++)
+          if (vertex_mem[image*64 + int'(corners[corner*6 +: 6])][95:0] != 0)
+            all_zero = 1'b0;
+        if (all_zero)
+          zero_triangles++;
+      end
+    end
+    if (zero_triangles == 0)
+      fail("no zero-sum cluster has a triangle that is +0.0 at every corner");
+    say($sformatf("%0d zero-sum clusters, %0d beats, %0d triangles +0.0 at every corner, as misses and hits",
+                  pool_size[14], beats, zero_triangles));
+
+    reg_read(COUNTER_BASE + 12'(4 * RANGE_ERRORS), range_before);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        say("the same with tester backpressure");
+        tester0.mode = 1;
+        tester0.ready_percent = 60;
+        tester1.mode = 1;
+        tester1.ready_percent = 60;
+      end
+      for (int i = 0; i < pool_size[14]; i++) begin
+        logic [24:0] id;
+        id = fresh_id(pool[14][i]);
+        send(id);
+        send(id);
+      end
+      wait_until_idle("zero sums");
+    end
+    tester0.mode = 0;
+    tester1.mode = 0;
+    reg_read(COUNTER_BASE + 12'(4 * RANGE_ERRORS), range_after);
+    if (range_after != range_before)
+      fail($sformatf("RANGE_ERRORS moved from %0d to %0d over the zero-sum clusters", range_before, range_after));
+    check_counters("after the zero sums");
+  endtask
+
   // Three vertices and codes without reuse: one good triangle, then a bad index
   task automatic review_counter_past();
     say("three vertices, 124 codes without reuse");
@@ -3170,6 +3340,8 @@ module tcd_tb;
       review_latency();
     if (only == "all" || only == "counter")
       review_counter_past();
+    if (only == "all" || only == "zero")
+      review_zero_sums();
     if (only == "all" || only == "output")
       review_fifo_hold();
     if (only == "all" || only == "handover")
@@ -3372,6 +3544,7 @@ module tcd_tb;
       "random": watchdog_cycles = 400000;
       "back_to_back": watchdog_cycles = 250000;
       "review_cases": watchdog_cycles = 250000;
+      "l1_errors": watchdog_cycles = 400000;
       "cache_order": watchdog_cycles = 1500000;
       default: watchdog_cycles = 150000;
     endcase

@@ -39,6 +39,11 @@ module tcd_tb_l1 #(
   // Image served for a cluster ID, as the memory holds it now; set by the test
   int          remap [logic [24:0]];
 
+  // Responses that answer no request, one per cycle, set by the test
+  int          unexpected_left = 0;
+  logic [24:0] unexpected_cluster = '1;
+  logic [3:0]  unexpected_line = '0;
+
   // Outstanding lines in request order
   logic [28:0]  fifo_addr [0:DEPTH-1];
   logic         fifo_error [0:DEPTH-1];
@@ -108,6 +113,7 @@ module tcd_tb_l1 #(
     presenting = 1'b0;
     taken = 1'b0;
     force_active = 1'b0;
+    unexpected_left = 0;
     enable = 1'b1;
   endtask
 
@@ -164,6 +170,20 @@ module tcd_tb_l1 #(
         fifo_due[tail] = due;
         tail = (tail + 1) % DEPTH;
         count++;
+      end
+
+      // Queue one response that answers no request
+      if (unexpected_left > 0 && count < DEPTH - 8) begin
+        if (last_due < cycle)
+          last_due = cycle;
+        fifo_addr[tail] = {unexpected_cluster, unexpected_line};
+        fifo_error[tail] = 1'b0;
+        fifo_image[tail] = 0;
+        fifo_due[tail] = last_due;
+        tail = (tail + 1) % DEPTH;
+        count++;
+        unexpected_line++;
+        unexpected_left--;
       end
     end
   end

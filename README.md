@@ -68,7 +68,7 @@ This is one level, so there is no flat timing across a hierarchy to run.
 
 ## What is closed
 
-- Specification, reference model and 144 generated cases (`model/`,
+- Specification, reference model and 150 generated cases (`model/`,
   `tests/cases/`), with the latencies at the ports and both review rounds
   in the review table (DR-1 to DR-19).
 - RTL of every unit at full size (`rtl/`), one lane, frozen at commit 6002aa4.
