@@ -241,3 +241,89 @@ the design as it stood. Only the invalidate case failed there.
        error beat after its first triangle.
      - ``+test=review_cases +part=counter`` and the model's own check of
        the case (``model/check_model.py``).
+
+Review of release 1.1
+---------------------
+
+Reading release 1.1 as handed off gave two more findings: the power split
+counted the SRAM load twice, and the bench left mutants alive. Each
+surviving mutant of the default draw and of a second draw (``--seed 2``) was
+simulated beside the unmutated RTL in all twelve runs (run record
+*Surviving mutants*). The rows below give each cause once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - The integrator budgets 96 blocks from the README's split, which
+       gives the SRAMs 52.56 mW. Sign-off adds the specification's 4 and
+       2 mW per macro to the views' own power, which already charges every
+       clock edge (30.56 mW), so the SRAM load is counted twice.
+     - Medium
+     - The split for the chip budget counts the SRAMs at the
+       specification's 22.00 mW (68.02 mW in all). The grid stays signed
+       at the higher load, which the notes call conservative.
+     - ``make signoff-checks`` (``check-power-ir`` prints both splits and
+       each macro's share) and ``make checks-selftest`` (a missing macro,
+       parts that do not add up).
+   * - DR-21
+     - A coordinate whose sum is exactly 0 at an ordinary scale. A broken
+       zero detect turns it into a nonzero float and counts a range error,
+       and no case had such a sum (second draw, mutant 6).
+     - Medium
+     - None needed in the RTL. A new case class gives zero sums on every
+       axis at every corner.
+     - ``+test=review_cases +part=zero``.
+   * - DR-22
+     - A counter passes 65,535. No run counted that far, so the carry into
+       the upper half was never exercised.
+     - Low
+     - None needed in the RTL.
+     - ``+test=l1_errors`` (``L1_ERRORS`` and ``L1_DROPPED`` read at and
+       around 65,536). The carry at bit 28 (default draw, mutant 108) stays
+       out of reach of a short run.
+   * - DR-23
+     - The lane's aligner and decoder read the cache in one cycle. The
+       specification states round robin, but an arbiter that keeps the last
+       winner (default draw, mutant 8) or always prefers the aligner
+       (second draw, mutant 9) only moves beats and L1 requests by cycles,
+       which no run checks.
+     - Low
+     - None yet. The interface states the order; a case that fixes a
+       latency where reads meet has not been found.
+     - Open, listed in the README and in the run record *Surviving
+       mutants*.
+   * - DR-24
+     - A bad topology code while ``triangle_valid`` ignores the code error
+       (default draw, mutant 19) might let a triangle out.
+     - None
+     - None needed. ``triangle_valid`` only enables the vertex-store read
+       and loads the previous corners. The error beat has zero vertices and
+       no range error, and the next cluster starts from zero corners.
+     - ``+test=malformed`` (error beats and their fields). No port moves
+       with the mutant in any run.
+   * - DR-25
+     - An anchor bit corrupted in the lane's anchor select (default draw,
+       mutant 27, header bit 123 inverted at the select's input) might
+       shift every vertex of a cluster.
+     - None
+     - None needed. Bit 123 is ``vertex_count[4]`` of header entry 0, and
+       the select feeds only the ``anchor_z`` register, which takes bits
+       95:64 of its output. The inverted bit drives nothing.
+     - No port moves with the mutant in any run. Every anchor is checked
+       through the vertex coordinates of every run.
+   * - DR-26
+     - The draw's control score moved between runs of the same sources (18
+       or 19 of 20).
+     - Low
+     - None in the project. The bench repeats exactly from its plusargs,
+       but the default draw's control list differs between runs of the same
+       sources, and a survivor of long-counter logic is drawn in some runs
+       and not in others.
+     - Run record *Surviving mutants*, section *Control score*.

@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 has the RTL, flow and layout of release 1.1, and a better
+testbench and power split. It was signed off on release 1.1's layout with
+the new testbench: ``signoff run signoff/hendaye_tcd.toml --release``
+(run ``release_1_2``) ends ``SIGNOFF PASS``, and the project's own checks
+pass.
+The README names the commit of the release.
+
+- The peak-load power split counts the SRAMs as the specification does, at
+  4 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64``
+  accessed in every cycle: 68.02 mW, of which the SRAMs take 22.00 mW. The
+  sign-off total of 98.57 mW adds those figures to the SRAM views' own
+  power, which already charges every clock edge, so it counts the SRAM load
+  twice. The grid is signed at that higher load, so its drops are
+  conservative by 30.56 mW of load at the macros (*Integration notes*,
+  section *Peak-load power and IR drop*). ``make signoff-checks`` prints
+  both splits and each macro's share.
+- The testbench checks coordinates whose sum is exactly 0 at ordinary
+  scales (``+test=review_cases +part=zero``) and reads ``L1_ERRORS`` and
+  ``L1_DROPPED`` around their carry at 65,536 (``+test=l1_errors``). Every
+  survivor of the default draw and of a second draw was run beside the RTL
+  and traced to its cause (run record *Surviving mutants*).
+
+=========================================== ===============================
+Figure                                      Release 1.2
+=========================================== ===============================
+Peak-load power, SRAMs as specified         68.02 mW (cells 38.62, SRAMs
+                                            22.00, passing bus 7.39)
+Peak-load power as signed off               98.57 mW (SRAMs 52.56)
+Mutants, default draw                       26 of 30, 18 of 20
+Mutants, second draw (``--seed 2``)         28 of 30, 17 of 20
+=========================================== ===============================
+
+Every other figure is release 1.1's.
+
 Release 1.1
 -----------
 
@@ -88,7 +125,7 @@ Port skew, clock skew (``func``, SS)        16.6 ps (limit 45.5 ps), 68.4 ps
 ``aclk`` against ``clk`` insertion, SS      14.7 ps (limit 30 ps)
 Static IR drop at peak, VDD / VSS           2.03% / 2.18% (limit 2.4%)
 Static IR drop at 1.25 x peak, VDD / VSS    2.54% / 2.72% (limit 3%)
-Peak-load power                             98.57 mW (cells 38.62, SRAMs
+Peak-load power as signed off               98.57 mW (cells 38.62, SRAMs
                                             52.56, passing bus 7.39)
 Die, utilization                            215.352 x 154.440 um, 52.2%
 Placed cells, hold buffers                  74,747, 5,574
@@ -114,15 +151,19 @@ Known limits
   change of ``LANES`` and a new layout.
 - The SRAMs are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``, with
   a typical Liberty view only. Their timing at SS and FF carries a 10% derate,
-  and their power is the view's figure. Every figure that rests on them is an
-  estimate.
+  and their power is the specification's count (the sign-off total adds it
+  to the views' own figure). Every figure that rests on them is an estimate.
 - The timing models are characterized with ideal inputs and no output load,
   and their clock-to-output arcs carry no derate (*Integration notes*,
   section *Views*).
 - The power grid is signed off for the bump plan of *Integration notes*,
   section *Power grid*, and one placement of the block on it.
-- The mutants' control score moves between sign-off runs of the same
-  layout: 18 and 19 of 20 (bar 14).
+- The mutants' control score moves between sign-off runs: 18 and 19 of 20
+  (bar 14). Sign-off's default draw holds a different control list in
+  different runs of the same sources, and one of them holds a counter bit
+  that only 2^28 events reach. The bench repeats exactly.
+- Two arbiter mutants change only the timing of beats where the lane's two
+  reads meet, which no run checks (run record *Surviving mutants*).
 - Detailed routing runs on 4 threads, because on 7 it outgrew the build
   machine's 47 GB while it cleared the last M3 markers at the grid's via
   stacks.

@@ -351,3 +351,45 @@ guides),
 every sign-off figure is the same but the mutants' control score (18 of 20,
 against 19), and the LEF, netlists and Liberty models have the same
 checksums.
+
+Run release_1_2
+---------------
+
+Run ``release_1_2`` signed release 1.1's layout with the bench of commit
+6c0357e, which adds zero coordinate sums and the counters' carry tests and
+changes no RTL or flow input. Every stage's content stamp of that commit
+equals the one recorded with ``release12_clean``'s databases, so a copy of
+that build folder was used and no stage ran. From a checkout beside the
+project's own, so that the sign-off limits are compared::
+
+   signoff run signoff/hendaye_tcd.toml --record -j 7          1,441 s
+   signoff run signoff/hendaye_tcd.toml --release -j 6         1,613 s
+   make signoff-checks                                          237 s
+   make checks-selftest                                         150 s
+
+Both sign-off runs end ``SIGNOFF PASS`` with the lock compared: 28 passed
+in the record run, and 29 in the release run, whose record check compares
+every figure with the new ``runs/signoff.csv``. The release run's mutants
+drew the other control list and caught 19 of 20. ``SIGNOFF CHECKS PASS`` and ``CHECKS SELFTEST PASS``
+follow, the self-test now with a power table that lacks a macro and parts
+that do not add up. Every figure of the record equals ``release11_clean``'s
+but ``power_mw`` (98.5739 against 98.5742 mW). The views were not built
+again, since their inputs did not change.
+
+The power check now prints each macro and both splits::
+
+   power_ir:   u_cluster_cache.u_ram.g_bank[0].u_sram.u_macro             fakeram_256x128          3.07     4.00     7.07  access 99.4%, write 92.2%
+   power_ir:   g_lane[0].u_lane.u_vertex_store.g_corner[0].u_sram.u_macro fakeregfile_128x64       6.09     2.00     8.09  read 100.0%, write 41.6%
+   power_ir:   all macros                                                                         30.56    22.00    52.56
+   power_ir: peak-load power as signed off (macro views plus the added load): 98.57 mW
+   power_ir: peak-load power with the SRAMs at the specification's figure: 68.02 mW
+   power_ir:   cells                               38.62 mW   56.8%
+   power_ir:   SRAMs                               22.00 mW   32.3%
+   power_ir:   passing bus (4621 instances)         7.39 mW   10.9%
+   power_ir: the grid was signed at 98.57 mW, 30.56 mW above the specification's count, all of it at the macros
+
+The mutants of this run drew the control list that holds the bit-28 carry,
+so the scores are 26 of 30 and 18 of 20 (survivors 8, 9, 19, 27, 97 and
+108). The second draw on the same sources (run ``m2_new``, ``--only mutants
+--seed 2``) gives 28 of 30 and 17 of 20 (survivors 9, 13, 93, 106 and 109),
+against 27 of 30 and 17 of 20 before the new tests.

@@ -1,0 +1,166 @@
+Surviving mutants
+=================
+
+The bench of release 1.1 caught 26 of the 30 mutants drawn over all modules
+and 18 or 19 of the 20 drawn in control logic, above the bars of 26 and 14.
+This record gives each survivor of the default draw and of a second draw
+(``--seed 2``), its cause, and the test that now answers it. The RTL and the
+draws were not changed.
+
+Method
+------
+
+Both draws were run on the sources of commit 2500b8a with
+``signoff run signoff/hendaye_tcd.toml --only mutants`` (runs ``m1`` and
+``m2``, 7 threads each, 272 s and 270 s). Each survivor was then simulated
+beside the unmutated RTL in all twelve bench runs, with the mutated netlist
+that the run wrote and a wrapper that compares every output port at every
+``clk`` edge (the tester's data fields only while ``tst0_valid`` is 1). The
+wrapper is a one-off diagnostic and is not part of the repository. A
+survivor that moves no port in any run is not reached by the bench. One that
+moves ports without failing a run is reached but not checked.
+
+=========== ======= ============================================ ========================================
+Draw        Number  Mutant                                       Ports moved in the twelve runs
+=========== ======= ============================================ ========================================
+default     8       arbiter priority, ``read_grant | (read_grant in 8 runs: beats, L1 requests,
+                    - 1)`` bit 1 inverted                        ``req_ready``, register reads
+default     9       victim count, ``lookup_valid_q`` stuck at 1  none
+default     19      ``triangle_valid``, ``~code_error`` stuck    none
+                    at 1
+default     27      anchor select, header bit 123 inverted       none
+default     97      ``fetch_slot`` loaded in every fetcher state none
+default     108     ``L1_ERRORS`` upper half, bit 12 stuck at 0  none
+                    in the carry sum
+seed 2      6       dequantizer of corner 0, y: zero detect,     none
+                    ``~normalized[31]`` stuck at 0
+seed 2      9       arbiter priority, ``read_grant[1]`` stuck at in 5 runs: L1 requests, ``req_ready``
+                    1 in ``read_grant - 1``
+seed 2      13      ``u_reset_any`` output stuck at 1            none
+seed 2      93      decoder busy without its fetcher term        none
+seed 2      106     ``line_next`` reset value bit 0 inverted     none
+seed 2      109     ``rd_slot`` loaded while a read is pending   none
+=========== ======= ============================================ ========================================
+
+Survivors that no test can reach
+--------------------------------
+
+Eight survivors move no port in any run, and reading the RTL shows why no
+test from the ports can reach them:
+
+- Default 19 (``triangle_valid``). The signal only enables the vertex-store
+  read and loads the decoder's ``previous`` corners. The beat itself comes
+  from ``code_valid`` and ``code_error``, an error beat has its vertex
+  fields forced to 0 and is not counted in ``RANGE_ERRORS``, an error code
+  is always the cluster's last, and the next cluster's first code takes its
+  corners from 0 rather than ``previous``. With the mutant, a bad code makes
+  one extra store read that no output uses. No triangle goes out on a bad
+  code; ``+test=malformed`` and ``+test=review_cases`` check the error beats.
+- Default 27 (anchor select). Bit 123 of the 628-bit select input is
+  ``vertex_count[4]`` of header entry 0. The select feeds only the ``anchor_z``
+  register, which takes bits 95:64 of its output, so the inverted bit drives
+  nothing (``_0093_`` and ``_0868_`` in the run's ``mutated.v``). No anchor
+  bit is changed.
+- Default 9 (victim count). ``req_ready`` falls when fewer slots are free
+  than the lookups could need. With one lane at most 8 reservations, 2 pins
+  and one filling slot are held, so at least 5 of 16 slots stay free
+  (*Interface*, section *Cluster request*) and both the true count (at most
+  3) and the mutant's (at most 3) leave ``req_ready`` high.
+- Default 97 (``fetch_slot``) and seed-2 109 (``rd_slot``). The fetcher takes
+  the slot of its entry when it starts, and that entry is not reloaded until
+  the cluster's last beat frees it, after the fetcher has left it. Loading it
+  again in every state, or while a read is pending, loads the same value.
+- Seed-2 106 (``line_next`` reset value). ``line_next`` is read only in the
+  fetcher's active state, and the fetcher loads it in the idle state before
+  it gets there.
+- Seed-2 93 (decoder busy). The lane's busy also holds the aligner's
+  ``entry_used`` bits, which stay set from dispatch to the cluster's last
+  beat, and the fetcher works only on an entry in use.
+- Seed-2 13 (gates forced open during a reset). During a core reset the
+  cache's own reset already forces every gate enable. The term matters only
+  during an AXI reset alone, when the forced clocks load registers without a
+  reset whose outputs have no meaning while ``tst0_valid`` is 0.
+
+Default 108 is the carry input at bit 28 of ``L1_ERRORS``. Only 2^28 L1
+errors reach it, far beyond a bench run.
+
+Tests added
+-----------
+
+==================== ================================== =====================================================
+Survivor             Test                               What it checks
+==================== ================================== =====================================================
+seed 2, 6            ``+test=review_cases +part=zero``  Six new clusters (case class 14) whose first triangle
+                                                        sums to exactly 0 on every axis at every corner, at
+                                                        scales 0, 5, -5, 20 and -20, as misses and hits, with
+                                                        the tester always ready and 60% ready. Every
+                                                        coordinate must be +0.0 and ``RANGE_ERRORS`` must not
+                                                        move. The mutant gives 0x3F800000 for y of corner 0.
+default, 108         ``+test=l1_errors``                ``L1_ERRORS`` and ``L1_DROPPED`` read by AXI at 65,534
+(carry below it)                                        to 65,538 and at 65,600, with every counter checked
+                                                        there. Seen to fail with the carry into either upper
+                                                        half removed. The carry at bit 28 stays out of reach.
+==================== ================================== =====================================================
+
+Control score
+-------------
+
+The control score moved between sign-off runs of release 1.1 (18 or 19 of
+20). The draw moves, not the bench. Five runs of the default draw on the
+sources of commit 2500b8a (the same ``rtl.json`` byte for byte, two of them
+into the same output folder) and the last three sign-off runs of the same
+RTL gave three different control lists. They agree up to number 105 and
+differ in which of three event-counter mutants they hold:
+
+=========================================== =========================================== =========
+Runs                                        Numbers 106 to 109                          Control
+=========================================== =========================================== =========
+``m1`` again, ``h0a``, ``release11_clean``  counter increment, counter reset, aligner,  19 of 20
+                                            AXI read data
+``m1``, ``m_default``, ``ecofix``,          aligner, AXI read data, counter carry at    18 of 20
+``release_1_2``                             bit 28 (survives), output FIFO
+``h0b``, ``release12_clean``                aligner, AXI read data, output FIFO,        18 of 20
+                                            decoder ``request_open`` (survives)
+=========================================== =========================================== =========
+
+Three runs of the second draw gave the same list each time. The bench
+repeats: sign-off runs each bench run twice (once more with
+``+verilator+rand+reset+1``), and every log of the twelve runs was the same
+in both runs of the default draw, wall times aside. With the new tests the
+control score still depends on which list a run draws, because the bit-28
+carry survives whenever it is drawn. The draw is sign-off's own, and the
+project does not change it.
+
+Survivors that a test reaches but no run checks
+-----------------------------------------------
+
+Default 8 and seed-2 9 change the arbiter's order when the lane's aligner
+and decoder read the cache in one cycle: the first keeps priority with the
+last winner, the second always prefers the aligner. The interface states
+round robin, but it fixes latencies only for the cases of its *Latency*
+section, and there the two reads never become eligible in one cycle, so
+both mutants give the same figures. Where reads do meet (misses back to
+back while lines arrive) they move beats, L1 requests and ``req_ready`` by
+a few cycles, within the ordering rules, which is all that the bench checks
+there. A case that fixes an exact latency where reads meet was searched for
+and not found in this work, so both stay open.
+
+The control mutant on ``request_open`` in ``release_now`` (drawn in
+``h0b`` and ``release12_clean``) delays a fetcher's pin release when it
+reaches its done state while prefetching. It moves no port in any run, and
+the only visible effect would be whether a request that meets a slot with an
+L1 error just before its last pin drops hits the slot or fetches again,
+which the interface leaves to the cycle of that drop. It stays open with the
+arbiter mutants.
+
+Scores
+------
+
+============================== ==================== ==========================
+Draw                           Before (2500b8a)     After (6c0357e)
+============================== ==================== ==========================
+Default, all modules           26 of 30             26 of 30
+Default, control               18 or 19 of 20       18 or 19 of 20 (``release_1_2``)
+Second (``--seed 2``), all     27 of 30             28 of 30 (``m2_new``)
+Second (``--seed 2``), control 17 of 20             17 of 20
+============================== ==================== ==========================

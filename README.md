@@ -16,7 +16,15 @@ The routed layout of release 1.1 (run `release11_clean`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.1 is commit 01ea368.** Release 1.1 is release 1.0 with the ECO
+**Release 1.2 is the commit that records run `release_1_2`.** It has the
+RTL, flow and layout of release 1.1 with a better testbench (zero
+coordinate sums, the counters' carry into their upper half) and the peak-load
+power split counted as the specification counts the SRAMs. On release 1.1's
+layout and the bench of commit 6c0357e, `signoff run --record` (run
+`release_1_2`) and `signoff run --release` both end `SIGNOFF PASS`, with
+the sign-off limits compared, and `make signoff-checks` passes.
+
+Release 1.1 is commit 01ea368. Release 1.1 is release 1.0 with the ECO
 stage reading the extracted wires before the constraints, so that the flow
 reads setup as sign-off does (setup at SS +16.5 ps against +11.3 ps). A
 clean checkout of its flow (commit 460720e) with an empty `build/` ran
@@ -35,7 +43,9 @@ control score (19 of 20 against 18).
 ## Targets and results
 
 Figures come from run `release11_clean`, the end-to-end sign-off of
-release 1.1 at commit 460720e, unless a row names another run
+release 1.1 at commit 460720e, unless a row names another run. Run
+`release_1_2` signed the same layout with the bench of release 1.2 and gave
+the same timing, IR, power and layout figures
 (`runs/release.rst` gives the runs and their commits).
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -61,8 +71,8 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release11_clean` (`make check-scan`) |
 | Placed cells | about 65,000 after synthesis plus about 15% | 74,747 (5,574 hold buffers) | `release11_clean` |
 | Hand-off views | built and checked | every view; models within 2 ps of the flat block | `release11_clean` (`make check-views`) |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release11_clean` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (18 of 20 in `ecofix` and `release12_clean`, the same layout) | `release11_clean` |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release_1_2` |
+| Mutants | 26 of 30, 14 of 20 in control | default draw 26 of 30, 18 of 20 (19 of 20 in the `--release` run, which drew another control list); second draw (`--seed 2`) 28 of 30, 17 of 20 | `release_1_2`, `m2_new` (`runs/mutants.rst`) |
 
 This is one level, so there is no flat timing across a hierarchy to run.
 
@@ -107,13 +117,32 @@ This is one level, so there is no flat timing across a hierarchy to run.
   a bad input (`make views-selftest`), listed in `runs/release_manifest.csv`.
 - The integration notes (`doc/integration.rst`) with every figure measured,
   and the release notes (`doc/release.rst`).
+- The peak-load power split as the specification counts the SRAMs (68.02
+  mW, SRAMs 22.00), with each macro's view and added share and the access
+  rates of the peak window printed by `make signoff-checks`, which fails
+  when the power table lacks a macro or the parts do not add up.
+- Every survivor of the default draw and of a second draw (`--seed 2`)
+  traced to its cause by running it beside the RTL in all twelve runs
+  (`runs/mutants.rst`). The two that a test reaches and no run checked now
+  have tests: zero coordinate sums (`+test=review_cases +part=zero`) and
+  the counters' carry into their upper half (`+test=l1_errors`).
 
 ## What is open
 
 `signoff/pending` is empty: every sign-off check passes.
 
-- The mutants' control score moves between sign-off runs of the same
-  layout (18 or 19 of 20; the bar is 14).
+- The mutants' control score moves between sign-off runs (18 or 19 of 20;
+  the bar is 14) because sign-off's default draw holds a different control
+  list in different runs of the same sources; the bench repeats exactly
+  (`runs/mutants.rst`, section *Control score*). The draw is the
+  command's own, and no project check stands in for it.
+- Two survivors change the timing of beats and L1 requests without failing
+  a run: arbiters that keep the last winner or always prefer the aligner
+  (default draw 8, second draw 9). The interface states round robin, but
+  gives exact latencies only where reads do not meet, and no case that
+  fixes a latency where they do has been found yet.
+- The other survivors move no port in any run (`runs/mutants.rst`,
+  section *Survivors that no test can reach*).
 - One lane gives one triangle per cycle for the block, where the
   requirements describe two with the planned two lanes.
 - The SRAMs have typical-only views (10% derate), so every SRAM figure is
