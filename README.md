@@ -16,7 +16,7 @@ The routed layout of release 1.1 (run `release11_clean`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.2 is the commit that records run `release_1_2`.** It has the
+**Release 1.2 is commit b8a7825.** It has the
 RTL, flow and layout of release 1.1 with a better testbench (zero
 coordinate sums, the counters' carry into their upper half) and the peak-load
 power split counted as the specification counts the SRAMs. On release 1.1's
@@ -177,6 +177,9 @@ The RTL is that of commit 6002aa4. Run `release11_clean` built every stage
 and the views from a clean checkout of commit 460720e. Commit dab833f
 changed only the timing reports of the route and final stages, and run
 `release12_clean` built it end to end from a clean checkout with the same
-route, final and ECO databases and the same figures (control score aside); the commits after it change only records and
-documents. CI passed on a clean clone of dab833f
-in 10 min 6 s, with an empty home folder.
+route, final and ECO databases and the same figures (control score aside).
+Commit e219f85 changed the project's power check and commit 6c0357e the
+testbench and its cases, neither a stage input, and run `release_1_2`
+signed the same layout with them. The commits after 6c0357e change only
+records and documents. CI passed on a clean clone of 6c0357e in 10 min
+50 s, with an empty home folder.
