@@ -316,8 +316,9 @@ simulated beside the unmutated RTL in all twelve runs (run record
      - None needed. Bit 123 is ``vertex_count[4]`` of header entry 0, and
        the select feeds only the ``anchor_z`` register, which takes bits
        95:64 of its output. The inverted bit drives nothing.
-     - No port moves with the mutant in any run. Every anchor is checked
-       through the vertex coordinates of every run.
+     - No port moves with the mutant in any run. The anchors are checked
+       through the vertex coordinates that the bench compares with the
+       model.
    * - DR-26
      - The draw's control score moved between runs of the same sources (18
        or 19 of 20).
