@@ -76,8 +76,10 @@ The block requests the 16 lines of each miss in order, line 0 first, and
 requests for several misses follow in the order of the misses. The L1 must
 return lines in request order, at most one per cycle. A response whose
 ``l1_rsp_addr`` is not the line that the block expects next is accepted,
-dropped and counted in ``L1_DROPPED``. So lines that were in flight across a
-core reset never land in a later fill.
+dropped and counted in ``L1_DROPPED``. A response that arrives while no fill
+expects a line is accepted, dropped and counted in ``L1_DROPPED`` in the same
+way. So lines that were in flight across a core reset never land in a later
+fill.
 
 Passing bus
 -----------
@@ -132,22 +134,57 @@ flight), ``tst0_ready`` is 1 in every cycle, and the L1 holds
 ``clk`` edge after that line's request. A latency of n cycles means that the
 second handshake is at the n-th ``clk`` edge after the first.
 
-============================================= ================= ================= ======
-Condition                                     From              To                Cycles
-============================================= ================= ================= ======
-Hit on a maximum cluster, 20-bit offsets      Request           First beat        90
-Hit on a cluster rejected at its header       Request           Error beat        20
-Miss                                          Request           Request of line 0 5
-Miss on a maximum cluster, 20-bit offsets     Response, line 0  First beat        86
-Resident maximum cluster                      First beat        Last beat         123
-Resident maximum clusters back to back        Last beat         Next last beat    124
-Resident header errors back to back           Error beat        Next error beat   10
-============================================= ================= ================= ======
+============================================= ================= ===================== =============
+Condition                                     From              To                    Cycles
+============================================= ================= ===================== =============
+Hit on a maximum cluster, 20-bit offsets      Request           First beat            90
+Hit on a cluster rejected at its header       Request           Error beat            20
+Miss                                          Request           Request of line 0     5
+Miss on a maximum cluster, 20-bit offsets     Response, line 0  First beat            86
+Resident maximum cluster                      First beat        Last beat             123
+Resident maximum clusters back to back        Last beat         Next last beat        124
+Resident header errors back to back           Error beat        Next error beat       10
+Resident P, Q and R back to back              Request of P      Last beat of P        33
+Resident P, Q and R back to back              Request of P      Last beat of Q        47
+Resident P, Q and R back to back              Request of P      Last beat of R        89
+Resident S, T and nine S back to back         Request 1         Request k+1 accepted  k, for k <= 8
+Resident S, T and nine S back to back         Request 1         Request 10 accepted   80
+Resident S, T and nine S back to back         Request 1         Request 11 accepted   156
+============================================= ================= ===================== =============
 
-A resident maximum cluster sends its beats in consecutive cycles, and
+Requests back to back are offered in consecutive cycles. A resident maximum
+cluster sends its beats in consecutive cycles, and
 back-to-back resident maximum clusters leave no idle cycle between them. The
 time to the first beat depends on the vertex count and the offset widths.
 Under other conditions only the ordering rules of this chapter apply.
+
+Clusters P to T are laid out as below (Offset and Bits are the header's
+``topology_offset`` and ``topology_bits``); their anchors, scale and vertex
+offsets are free. The codes are listed by kind (``restart``, ``edge_bc``,
+``edge_ca``, ``edge_ab``) and reuse index as the cluster format defines them,
+for k counting the codes from 0.
+
+======= ======== ============ ========= ====== ===== ====================================== ======================
+Cluster Vertices Widths x y z Triangles Offset Bits  Codes                                  Outcome
+======= ======== ============ ========= ====== ===== ====================================== ======================
+P       3        14 17 7      124       4892   372   124 ``edge_ca`` without reuse          3 triangles, then a
+                                                                                            bad index at code 3
+Q       3        19 10 2      124       5841   372   ``restart`` without reuse, then 123    1 triangle, then a
+                                                     ``edge_bc`` without reuse              bad index at code 1
+R       8        0 0 0        30        5833   264   ``restart`` without reuse, then codes  30 triangles
+                                                     k = 1 to 29 of kind 1 + (k-1) mod 3
+                                                     with index 5(k-1) mod 8
+S       64       20 0 0       124       6382   1116  kind 1 + k mod 3 with index 7k mod 64  124 triangles
+T       64       3 16 20      124       2898   1116  kind 1 + k mod 3 with index 11k mod 64 124 triangles
+======= ======== ============ ========= ====== ===== ====================================== ======================
+
+Both cases are set where the aligner's and the topology decoder's reads of the
+lane meet at the cache port, and so fix the order of the round robin. With P,
+Q and R, R's header read meets a stream read of Q just after a grant to the
+decoder, and the aligner is served first. With S and T, S's third stream line
+meets T's line 1 just after the grant of T's header read to the aligner, and
+the decoder is served first. Requests 10 and 11 wait at the port while the
+queue of eight is full.
 
 AXI4-Lite slave (north)
 -----------------------
@@ -231,8 +268,11 @@ Eviction against reservations and pins          A victim is an invalid slot, low
                                                 nor filling. A reserved or pinned slot is never evicted.
 A lane read and a fill write in one cycle       The lane read is taken. The fill line waits in the two-entry
                                                 skid buffer, and ``l1_rsp_ready`` falls when that is full.
-Reads of several units in one cycle             Round robin between the requesting units, the aligner and
-                                                topology decoder of every lane.
+Reads of several units in one cycle             Round robin between the requesting units, in the order lane 0
+                                                aligner, lane 0 topology decoder, lane 1 aligner, and so on:
+                                                the first unit after the one granted last is served. The
+                                                Latency section gives two cases where the reads of one lane
+                                                meet.
 An L1 error                                     The slot's error bit is set and filling goes on. Every cluster
                                                 that reads a line of the slot afterwards ends with an error
                                                 beat. The slot is invalidated when its last pin and reservation

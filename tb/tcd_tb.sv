@@ -11,7 +11,7 @@ module tcd_tb;
   localparam int MAX_TAINT = 64;
   localparam int TAINT_QUIET = 48;
   localparam int PEAK_CYCLES = 150;
-  localparam int CLASSES = 15;
+  localparam int CLASSES = 16;
 
   // request states
   localparam byte QUEUED = 0;
@@ -406,10 +406,10 @@ module tcd_tb;
       pool[k][pool_size[k]] = c;
       pool_size[k]++;
     end
-    say($sformatf("loaded %0d clusters; per class %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", clusters,
+    say($sformatf("loaded %0d clusters; per class %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", clusters,
                   pool_size[0], pool_size[1], pool_size[2], pool_size[3], pool_size[4], pool_size[5],
                   pool_size[6], pool_size[7], pool_size[8], pool_size[9], pool_size[10], pool_size[11],
-                  pool_size[12], pool_size[13], pool_size[14]));
+                  pool_size[12], pool_size[13], pool_size[14], pool_size[15]));
   endtask
 
   // Clock generation
@@ -3329,6 +3329,79 @@ module tcd_tb;
     check_counters("after the latency cases");
   endtask
 
+  // Exact timing where aligner and decoder reads meet at the cache port, one lane, idle start,
+  // as the interface specification's Latency section states it for clusters P to T
+  localparam int ARBITRATION_ENDS [0:2] = '{33, 47, 89};
+  localparam int ARBITRATION_TENTH = 80;
+  localparam int ARBITRATION_ELEVENTH = 156;
+
+  task automatic review_arbitration();
+    logic [24:0] ids [0:4];
+    int first;
+    string text;
+    if (lanes != 1) begin
+      say("arbitration cases skipped: they are stated for one lane");
+      return;
+    end
+    if (pool_size[15] != 5)
+      fail($sformatf("tests/cases holds %0d clusters of class 15, expected 5", pool_size[15]));
+    wait_until_idle("before the arbitration cases");
+    invalidate();
+    tester0.mode = 0;
+    tester1.mode = 0;
+    l1.req_ready_percent = 100;
+    l1.rsp_stall_percent = 0;
+    l1.latency_min = 3;
+    l1.latency_max = 3;
+    latency_errors = 0;
+    for (int i = 0; i < 5; i++) begin
+      ids[i] = fresh_id(pool[15][i]);
+      send(ids[i]);
+    end
+    wait_until_idle("arbitration layouts made resident");
+
+    // Let the header read of the third cluster meet a decoder read just after a decoder grant
+    say("port arbitration: two three-vertex clusters and one without offset bits, back to back");
+    probe_start(ids[0]);
+    first = req_count;
+    for (int i = 0; i < 3; i++)
+      send(ids[i]);
+    wait_until_idle("three resident clusters back to back");
+    probe_armed = 1'b0;
+    text = "";
+    for (int k = 0; k < probe_end_edges.size(); k++)
+      text = {text, $sformatf(" %0d", probe_end_edges[k] - req_cycle[first])};
+    say($sformatf("last beats at%s edges after the first request", text));
+    expect_edges("last beats of the three clusters", probe_end_edges.size(), 3);
+    for (int k = 0; k < 3 && k < probe_end_edges.size(); k++)
+      expect_edges($sformatf("first request to last beat of cluster %0d", k + 1),
+                   probe_end_edges[k] - req_cycle[first], ARBITRATION_ENDS[k]);
+
+    // Let the decoder's third stream line meet line 1 of the next cluster just after its header read
+    say("port arbitration: eleven requests in consecutive cycles, the queue full from the ninth");
+    first = req_count;
+    send(ids[3]);
+    send(ids[4]);
+    for (int i = 0; i < 9; i++)
+      send(ids[3]);
+    wait_until_idle("eleven resident clusters");
+    text = "";
+    for (int k = first + 1; k < req_count; k++)
+      text = {text, $sformatf(" %0d", req_cycle[k] - req_cycle[first])};
+    say($sformatf("requests 2 to 11 accepted at%s edges after the first", text));
+    expect_edges("requests accepted", req_count - first, 11);
+    for (int k = 1; k < 9 && first + k < req_count; k++)
+      expect_edges($sformatf("first request to request %0d accepted", k + 1), req_cycle[first + k] - req_cycle[first], k);
+    if (req_count - first == 11) begin
+      expect_edges("first request to request 10 accepted", req_cycle[first + 9] - req_cycle[first], ARBITRATION_TENTH);
+      expect_edges("first request to request 11 accepted", req_cycle[first + 10] - req_cycle[first], ARBITRATION_ELEVENTH);
+    end
+
+    if (latency_errors > 0)
+      fail($sformatf("%0d arbitration timings differ from the stated ones", latency_errors));
+    check_counters("after the arbitration cases");
+  endtask
+
   task automatic test_review_cases();
     string only;
     only = "all";
@@ -3338,6 +3411,8 @@ module tcd_tb;
     power_up();
     if (only == "all" || only == "latency")
       review_latency();
+    if (only == "all" || only == "latency" || only == "arbitration")
+      review_arbitration();
     if (only == "all" || only == "counter")
       review_counter_past();
     if (only == "all" || only == "zero")
