@@ -9,7 +9,7 @@ hendaye_tcd,excepted_endpoints,64
 hendaye_tcd,exceptions,6
 hendaye_tcd,hold_slack_ns,0.004212
 hendaye_tcd,period_ns,0.909
-hendaye_tcd,power_mw,98.5739
+hendaye_tcd,power_mw,98.574
 hendaye_tcd,setup_slack_ns,0.016468
 hendaye_tcd,synth_cells,64861
 hendaye_tcd,timed_endpoints,51540
