@@ -295,10 +295,11 @@ simulated beside the unmutated RTL in all twelve runs (run record
        (second draw, mutant 9) only moves beats and L1 requests by cycles,
        which no run checks.
      - Low
-     - None yet. The interface states the order; a case that fixes a
-       latency where reads meet has not been found.
-     - Open, listed in the README and in the run record *Surviving
-       mutants*.
+     - None needed in the RTL. The interface now states the round robin's
+       unit order and, in its *Latency* section, two cases on fixed
+       clusters P to T where the lane's reads meet, one served each way.
+     - ``+test=review_cases +part=arbitration`` (case class 15). Both
+       mutants are caught (runs ``arb_default`` and ``arb_seed2``).
    * - DR-24
      - A bad topology code while ``triangle_valid`` ignores the code error
        (default draw, mutant 19) might let a triangle out.

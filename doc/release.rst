@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 with the cache port's arbitration tested. The
+RTL, flow and layout are release 1.1's. It was signed off on that layout
+with the new testbench: ``signoff run signoff/hendaye_tcd.toml --release``
+(run ``release_1_2_1``) ends ``SIGNOFF PASS``, and the project's own checks
+pass. The README names the commit of the release.
+
+- The interface states the round robin's order of units at the cache port
+  and, in its *Latency* section, two cases on fixed clusters P to T where
+  the lane's aligner and decoder reads meet: one served to the aligner,
+  one to the decoder. ``+test=review_cases +part=arbitration`` checks both
+  (case class 15, 155 generated cases). The two arbiter mutants that
+  release 1.2 left alive are caught.
+- The interface states that an L1 response that arrives while no fill
+  expects a line is dropped and counted in ``L1_DROPPED``, which the
+  counter carry test of release 1.2 relies on.
+
+=========================================== ===============================
+Figure                                      Release 1.2.1
+=========================================== ===============================
+Mutants, default draw                       27 of 30, 18 of 20 (19 of 20
+                                            without the bit-28 carry)
+Mutants, second draw (``--seed 2``)         29 of 30, 17 of 20
+Coverage                                    99.6% lines, 99.3% branches
+=========================================== ===============================
+
+Every other figure is release 1.2's.
+
 Release 1.2
 -----------
 
@@ -162,8 +192,6 @@ Known limits
   (bar 14). Sign-off's default draw holds a different control list in
   different runs of the same sources, and one of them holds a counter bit
   that only 2^28 events reach. The bench repeats exactly.
-- Two arbiter mutants change only the timing of beats where the lane's two
-  reads meet, which no run checks (run record *Surviving mutants*).
 - Detailed routing runs on 4 threads, because on 7 it outgrew the build
   machine's 47 GB while it cleared the last M3 markers at the grid's via
   stacks.

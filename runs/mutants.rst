@@ -131,36 +131,62 @@ control score still depends on which list a run draws, because the bit-28
 carry survives whenever it is drawn. The draw is sign-off's own, and the
 project does not change it.
 
-Survivors that a test reaches but no run checks
------------------------------------------------
+Survivors that a test reaches but no run checked
+------------------------------------------------
 
 Default 8 and seed-2 9 change the arbiter's order when the lane's aligner
 and decoder read the cache in one cycle: the first keeps priority with the
-last winner, the second always prefers the aligner. The interface states
-round robin, but it fixes latencies only for the cases of its *Latency*
+last winner, the second always prefers the aligner. The interface stated
+round robin, but it fixed latencies only for the cases of its *Latency*
 section, and there the two reads never become eligible in one cycle, so
-both mutants give the same figures. Where reads do meet (misses back to
-back while lines arrive) they move beats, L1 requests and ``req_ready`` by
-a few cycles, within the ordering rules, which is all that the bench checks
-there. A case that fixes an exact latency where reads meet was searched for
-and not found in this work, so both stay open.
+both mutants gave the same figures. Where reads meet (misses back to back
+while lines arrive) they move beats, L1 requests and ``req_ready`` by a few
+cycles, within the ordering rules, which was all that the bench checked
+there.
+
+Commit d0394d7 answers both with two fixed-layout cases in which the reads
+meet, and the interface's *Latency* section now states their latencies and
+the order of the round robin (*Where requests meet*). Five clusters P to T
+(case class 15, 155 cases in all) are made resident and then requested back
+to back on one idle lane, with the L1 ready and a latency of 3:
+
+- P, Q and R: R's header read meets a stream read of Q just after a grant
+  to the decoder, so round robin serves the aligner first. The last beats
+  of P, Q and R come 33, 47 and 89 edges after P's request. A mutant that
+  keeps the decoder's priority gives R's last beat at 90.
+- S, T and nine more S: S's third stream line meets T's line 1 just after
+  the grant of T's header read, so round robin serves the decoder first.
+  Requests 2 to 9 are accepted 1 to 8 edges after the first, request 10 at
+  80 and request 11 at 156. Both arbiter mutants give 155 for request 11.
+
+In run ``arb_default`` (``--only lock,design,bench,mutants,coverage`` on
+commit d0394d7) the default draw's mutant 8 is caught, and in run
+``arb_seed2`` (``--only mutants --seed 2``) the second draw's mutant 9 is.
+The two cases' latencies were measured on the unmutated RTL and then
+written into the interface; no timing model predicts them independently.
 
 The control mutant on ``request_open`` in ``release_now`` (drawn in
 ``h0b`` and ``release12_clean``) delays a fetcher's pin release when it
 reaches its done state while prefetching. It moves no port in any run, and
 the only visible effect would be whether a request that meets a slot with an
 L1 error just before its last pin drops hits the slot or fetches again,
-which the interface leaves to the cycle of that drop. It stays open with the
-arbiter mutants.
+which the interface leaves to the cycle of that drop. It stays open: no
+test can separate it without a bound in the interface on that pin release.
 
 Scores
 ------
 
-============================== ==================== ==========================
-Draw                           Before (2500b8a)     After (6c0357e)
-============================== ==================== ==========================
-Default, all modules           26 of 30             26 of 30
-Default, control               18 or 19 of 20       18 or 19 of 20 (``release_1_2``)
-Second (``--seed 2``), all     27 of 30             28 of 30 (``m2_new``)
-Second (``--seed 2``), control 17 of 20             17 of 20
-============================== ==================== ==========================
+============================== ==================== ========================== ==========================
+Draw                           Before (2500b8a)     After (6c0357e)            After (d0394d7)
+============================== ==================== ========================== ==========================
+Default, all modules           26 of 30             26 of 30                   27 of 30 (every run)
+Default, control               18 or 19 of 20       18 or 19 of 20             19 of 20 (``arb_default``);
+                               \                    (``release_1_2``)          18 of 20 with the bit-28
+                                                                               carry (``release_1_2_1``)
+Second (``--seed 2``), all     27 of 30             28 of 30 (``m2_new``)      29 of 30 (``arb_seed2``)
+Second (``--seed 2``), control 17 of 20             17 of 20                   17 of 20
+============================== ==================== ========================== ==========================
+
+The survivors at commit d0394d7 are default 9, 19, 27 and 97 (and 108 or
+``request_open`` when the draw holds them) and seed-2 13, 93, 106 and 109,
+each traced above to a cause that no test from the ports can reach.

@@ -393,3 +393,51 @@ so the scores are 26 of 30 and 18 of 20 (survivors 8, 9, 19, 27, 97 and
 108). The second draw on the same sources (run ``m2_new``, ``--only mutants
 --seed 2``) gives 28 of 30 and 17 of 20 (survivors 9, 13, 93, 106 and 109),
 against 27 of 30 and 17 of 20 before the new tests.
+
+Run release_1_2_1
+-----------------
+
+Run ``release_1_2_1`` signed release 1.1's layout with the bench of commit
+d0394d7, which adds the arbitration cases (case class 15) and changes no RTL
+or flow input. The build folder of ``release_1_2`` was used again, since
+every stage's content stamp was unchanged and no stage ran. From a checkout
+beside the project's own, so that the sign-off limits are compared::
+
+   make signoff SIGNOFF_ARGS=--record                          39 min 50 s
+   signoff run signoff/hendaye_tcd.toml --release -j 7         24 min 57 s
+   make signoff-checks                                          217 s
+   make checks-selftest                                         135 s
+
+``make signoff`` ran ``signoff run --record`` (``SIGNOFF PASS``, 28 passed,
+last check at 1,281 s), ``make signoff-checks`` (``SIGNOFF CHECKS PASS``) and
+the views with their checks (``CHECK VIEWS PASS``, every model within 2 ps of
+the flat block). The views were written again, since the clone's view
+scripts were newer than the folder's views; the Liberty models, the LEF and
+both netlists have the checksums of ``runs/release_manifest.csv``, the GDS
+differs from ``release11_clean``'s only in its date stamps (record by record,
+with the ``BGNLIB`` and ``BGNSTR`` dates left out), the SPEF only in its
+``*DATE`` line, and the SDCs only in the header line that names the run and
+commit. The release run then ended ``SIGNOFF PASS`` with 29 passed, its
+record check comparing every figure with the new ``runs/signoff.csv``, and
+``make signoff-checks`` and ``make checks-selftest`` passed on it. Every
+figure of the record equals ``release_1_2``'s but ``power_mw`` (98.574
+against 98.5739 mW); the power split printed by the checks is the same to
+the hundredth of a milliwatt.
+
+Both sign-off runs drew the default control list that holds the bit-28
+carry of ``L1_ERRORS``, so their mutant scores are 27 of 30 and 18 of 20
+(survivors 9, 19, 27, 97 and 108). Run ``arb_default`` (``--only
+lock,design,bench,mutants,coverage`` on the same commit) drew the other
+list and gives 27 of 30 and 19 of 20 (survivors 9, 19, 27 and 97), and run
+``arb_seed2`` (``--only mutants --seed 2``) 29 of 30 and 17 of 20
+(survivors 13, 93, 106 and 109). Default mutant 8 is caught in ``arb_default`` and in both
+sign-off runs, and second-draw mutant 9 in ``arb_seed2``. The arbitration run's
+log reads::
+
+   port arbitration: two three-vertex clusters and one without offset bits, back to back
+   last beats at 33 47 89 edges after the first request
+   port arbitration: eleven requests in consecutive cycles, the queue full from the ninth
+   requests 2 to 11 accepted at 1 2 3 4 5 6 7 8 80 156 edges after the first
+
+The twelve bench runs took 12.2 s of simulation in all in ``arb_default``
+(run beside the second draw), against the limit of 40 s.

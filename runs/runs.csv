@@ -51,3 +51,4 @@ release12_clean,route,-18.6,-40.7,4.2,,0,,74747
 release12_clean,eco,16.3,0.0,4.2,,0,,74747
 release12_clean,signoff,16.5,,4.2,,0,10345,74747
 release_1_2,signoff,16.5,,4.2,,0,10345,74747
+release_1_2_1,signoff,16.5,,4.2,,0,10345,74747

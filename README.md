@@ -16,7 +16,17 @@ The routed layout of release 1.1 (run `release11_clean`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.2 is commit b8a7825.** It has the
+**Release 1.2.1 is the commit that records run `release_1_2_1`.** It is release 1.2 with the cache
+port's arbitration tested: the interface states the round robin's order and
+two latencies on fixed clusters where one lane's reads meet, and
+`+test=review_cases +part=arbitration` checks them, so the two arbiter
+mutants that release 1.2 left alive are caught. On release 1.1's layout and
+the bench of commit d0394d7, `signoff run --record` (run `release_1_2_1`)
+and `signoff run --release` both end `SIGNOFF PASS`, with the sign-off
+limits compared, and `make signoff-checks`, `make check-views` and
+`make checks-selftest` pass.
+
+Release 1.2 is commit b8a7825. It has the
 RTL, flow and layout of release 1.1 with a better testbench (zero
 coordinate sums, the counters' carry into their upper half) and the peak-load
 power split counted as the specification counts the SRAMs. On release 1.1's
@@ -43,9 +53,10 @@ control score (19 of 20 against 18).
 ## Targets and results
 
 Figures come from run `release11_clean`, the end-to-end sign-off of
-release 1.1 at commit 460720e, unless a row names another run. Run
-`release_1_2` signed the same layout with the bench of release 1.2 and gave
-the same timing, IR, power and layout figures
+release 1.1 at commit 460720e, unless a row names another run. Runs
+`release_1_2` and `release_1_2_1` signed the same layout with the benches
+of releases 1.2 and 1.2.1 and gave the same timing, IR, power and layout
+figures
 (`runs/release.rst` gives the runs and their commits).
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -71,14 +82,14 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release11_clean` (`make check-scan`) |
 | Placed cells | about 65,000 after synthesis plus about 15% | 74,747 (5,574 hold buffers) | `release11_clean` |
 | Hand-off views | built and checked | every view; models within 2 ps of the flat block | `release11_clean` (`make check-views`) |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release_1_2` |
-| Mutants | 26 of 30, 14 of 20 in control | default draw 26 of 30, 18 of 20 (19 of 20 in the `--release` run, which drew another control list); second draw (`--seed 2`) 28 of 30, 17 of 20 | `release_1_2`, `m2_new` (`runs/mutants.rst`) |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release_1_2_1` |
+| Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30, 18 of 20 in both sign-off runs, which drew the bit-28 carry (19 of 20 in `arb_default`, which did not); second draw (`--seed 2`) 29 of 30, 17 of 20 | `release_1_2_1`, `arb_default`, `arb_seed2` (`runs/mutants.rst`) |
 
 This is one level, so there is no flat timing across a hierarchy to run.
 
 ## What is closed
 
-- Specification, reference model and 150 generated cases (`model/`,
+- Specification, reference model and 155 generated cases (`model/`,
   `tests/cases/`), with the latencies at the ports and both review rounds
   in the review table (DR-1 to DR-19).
 - RTL of every unit at full size (`rtl/`), one lane, frozen at commit 6002aa4.
@@ -126,6 +137,11 @@ This is one level, so there is no flat timing across a hierarchy to run.
   (`runs/mutants.rst`). The two that a test reaches and no run checked now
   have tests: zero coordinate sums (`+test=review_cases +part=zero`) and
   the counters' carry into their upper half (`+test=l1_errors`).
+- The cache port's arbitration: the interface states the round robin's
+  order and two exact latencies on fixed clusters P to T where the lane's
+  aligner and decoder reads meet, one served each way, and
+  `+test=review_cases +part=arbitration` checks them (case class 15). Both
+  arbiter mutants are caught (runs `arb_default`, `arb_seed2`).
 
 ## What is open
 
@@ -136,13 +152,11 @@ This is one level, so there is no flat timing across a hierarchy to run.
   list in different runs of the same sources; the bench repeats exactly
   (`runs/mutants.rst`, section *Control score*). The draw is the
   command's own, and no project check stands in for it.
-- Two survivors change the timing of beats and L1 requests without failing
-  a run: arbiters that keep the last winner or always prefer the aligner
-  (default draw 8, second draw 9). The interface states round robin, but
-  gives exact latencies only where reads do not meet, and no case that
-  fixes a latency where they do has been found yet.
-- The other survivors move no port in any run (`runs/mutants.rst`,
-  section *Survivors that no test can reach*).
+- The survivors left move no port in any run (`runs/mutants.rst`,
+  section *Survivors that no test can reach*); the bit-28 carry of
+  `L1_ERRORS` needs 2^28 events. The control mutant on `request_open`
+  (drawn in some runs) would need a bound in the interface on when a slot
+  with an L1 error loses its last pin.
 - One lane gives one triangle per cycle for the block, where the
   requirements describe two with the planned two lanes.
 - The SRAMs have typical-only views (10% derate), so every SRAM figure is
@@ -178,8 +192,9 @@ and the views from a clean checkout of commit 460720e. Commit dab833f
 changed only the timing reports of the route and final stages, and run
 `release12_clean` built it end to end from a clean checkout with the same
 route, final and ECO databases and the same figures (control score aside).
-Commit e219f85 changed the project's power check and commit 6c0357e the
-testbench and its cases, neither a stage input, and run `release_1_2`
-signed the same layout with them. The commits after 6c0357e change only
-records and documents. CI passed on a clean clone of 6c0357e in 10 min
-50 s, with an empty home folder.
+Commit e219f85 changed the project's power check and commits 6c0357e and
+d0394d7 the testbench, its cases and the interface chapter, none a stage
+input, and runs `release_1_2` and `release_1_2_1` signed the same layout
+with them. The commits after d0394d7 change only records and documents.
+CI passed on a clean clone of 6c0357e in 10 min 50 s, with an empty home
+folder; it runs on the release commit next.
