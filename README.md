@@ -16,7 +16,7 @@ The routed layout of release 1.1 (run `release11_clean`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.2.1 is the commit that records run `release_1_2_1`.** It is release 1.2 with the cache
+**Release 1.2.1 is commit 549747e.** It is release 1.2 with the cache
 port's arbitration tested: the interface states the round robin's order and
 two latencies on fixed clusters where one lane's reads meet, and
 `+test=review_cases +part=arbitration` checks them, so the two arbiter
@@ -196,5 +196,5 @@ Commit e219f85 changed the project's power check and commits 6c0357e and
 d0394d7 the testbench, its cases and the interface chapter, none a stage
 input, and runs `release_1_2` and `release_1_2_1` signed the same layout
 with them. The commits after d0394d7 change only records and documents.
-CI passed on a clean clone of 6c0357e in 10 min 50 s, with an empty home
-folder; it runs on the release commit next.
+CI passed on a clean clone of 549747e, the release commit, in 8 min 16 s,
+with an empty home folder.
