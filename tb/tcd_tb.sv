@@ -1475,6 +1475,21 @@ module tcd_tb;
     errored_ids.delete();
   endtask
 
+  // Both testers ready in every cycle
+  task automatic testers_ready();
+    tester0.mode = 0;
+    tester1.mode = 0;
+  endtask
+
+  // The L1 at the interface's fixed timing: l1_req_ready always 1, no
+  // response stalls, each line completed at the fourth edge after its request
+  task automatic l1_fixed_timing();
+    l1.req_ready_percent = 100;
+    l1.rsp_stall_percent = 0;
+    l1.latency_min = 3;
+    l1.latency_max = 3;
+  endtask
+
   // Sustained workload: throughput figure, then the peak-load window
   task automatic test_workload();
     logic [24:0] resident [$];
@@ -1560,8 +1575,7 @@ module tcd_tb;
     check_status_busy();
 
     say("random traffic without stalls");
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
     l1.req_ready_percent = 100;
     l1.rsp_stall_percent = 0;
     l1.latency_max = 4;
@@ -1778,12 +1792,8 @@ module tcd_tb;
     say("misses whose 16 lines all fail until L1_ERRORS passes 65536");
     invalidate();
     clear_counters();
-    tester0.mode = 0;
-    tester1.mode = 0;
-    l1.req_ready_percent = 100;
-    l1.rsp_stall_percent = 0;
-    l1.latency_min = 3;
-    l1.latency_max = 3;
+    testers_ready();
+    l1_fixed_timing();
     for (int c = 0; c < clusters; c++)
       l1.error_eligible[c] = 1'b0;
     image = pool[1][0];
@@ -1810,10 +1820,7 @@ module tcd_tb;
     wait_until_idle("before the L1 dropped carry");
     wait_taint_clear();
     clear_counters();
-    l1.req_ready_percent = 100;
-    l1.rsp_stall_percent = 0;
-    l1.latency_min = 3;
-    l1.latency_max = 3;
+    l1_fixed_timing();
     foreach (stops[s]) begin
       int need;
       need = stops[s] - expected[L1_DROPPED];
@@ -2148,8 +2155,7 @@ module tcd_tb;
       fail($sformatf("STATUS 0x%08h with a full queue and both lanes stalled", value));
     if (slots_known && int'(value[20:16]) != valid_slots)
       fail($sformatf("STATUS shows %0d valid slots, expected %0d", value[20:16], valid_slots));
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
     wait_until_idle("stalled testers");
 
     say("STATUS while only a fill is in progress");
@@ -2246,8 +2252,7 @@ module tcd_tb;
     end
 
     test_clear_sweep();
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
     end_of_run();
   endtask
 
@@ -2279,8 +2284,7 @@ module tcd_tb;
       logic [24:0] id;
       int offset;
       offset = index - 2;
-      tester0.mode = 0;
-      tester1.mode = 0;
+      testers_ready();
       send(fresh_id(pool[3][0]));
       send(fresh_id(pool[3][1 % pool_size[3]]));
       wait_until_idle("before clear");
@@ -2335,8 +2339,7 @@ module tcd_tb;
     say($sformatf("CLUSTERS_DONE by offset from -2: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                   results[0], results[1], results[2], results[3], results[4], results[5],
                   results[6], results[7], results[8], results[9], results[10], results[11]));
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
   endtask
 
   // Core reset alone in mid-traffic
@@ -2724,8 +2727,7 @@ module tcd_tb;
 
   // Invalidate while a lane still reads its slot, then let a miss take the lowest invalid slot
   task automatic invalidate_under_pins();
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
     say("invalidate while a lane still reads its slot, at several offsets");
     for (int offset = 0; offset < 24; offset++) begin
       logic [24:0] id;
@@ -2852,8 +2854,7 @@ module tcd_tb;
     for (int i = 1; i < pool_size[2]; i++)
       if (last_must_line(pool[2][i]) < last_must_line(short_image))
         short_image = pool[2][i];
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
     for (int variant = 0; variant < 6; variant++) begin
       logic [24:0] warm [$];
       logic [24:0] first;
@@ -2938,8 +2939,7 @@ module tcd_tb;
       filling = variant >= 2;
       wait_until_idle("before the invalidate of a running cluster");
       invalidate();
-      tester0.mode = 0;
-      tester1.mode = 0;
+      testers_ready();
       l1.latency_min = 3;
       l1.latency_max = 3;
       l1.rsp_stall_percent = 0;
@@ -2991,8 +2991,7 @@ module tcd_tb;
       say($sformatf("request accepted %0d cycles after the invalidate's handshake must see the new copy",
                     req_cycle[req_count-1] - handshake));
       step(100);
-      tester0.mode = 0;
-      tester1.mode = 0;
+      testers_ready();
       l1.rsp_stall_percent = 0;
       wait_until_idle("after the invalidate of a running cluster");
     end
@@ -3005,8 +3004,7 @@ module tcd_tb;
     say("back-to-back maximum clusters ending on vertices 0 and 1");
     wait_until_idle("before the reuse tail case");
     invalidate();
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
     l1.latency_min = 3;
     l1.latency_max = 3;
     l1.rsp_stall_percent = 0;
@@ -3037,8 +3035,7 @@ module tcd_tb;
         send(set[i]);
     end
     wait_until_idle("reuse tail back to back");
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
   endtask
 
   // A lane's only cluster held in the output FIFO, then taken in one run or in single-cycle pulses
@@ -3104,8 +3101,7 @@ module tcd_tb;
           fail($sformatf("a tester port is valid %0d cycles after the last beat of its only cluster", k));
         step(1);
       end
-      tester0.mode = 0;
-      tester1.mode = 0;
+      testers_ready();
     end
   endtask
 
@@ -3160,8 +3156,7 @@ module tcd_tb;
       end
       wait_until_idle("zero sums");
     end
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
     reg_read(COUNTER_BASE + 12'(4 * RANGE_ERRORS), range_after);
     if (range_after != range_before)
       fail($sformatf("RANGE_ERRORS moved from %0d to %0d over the zero-sum clusters", range_before, range_after));
@@ -3192,8 +3187,7 @@ module tcd_tb;
     end
     wait_until_idle("bad indices out of range");
     check_counters("after the bad indices out of range");
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
   endtask
 
   // Exact latencies on an idle block with one lane, the L1 ready at once and 3 cycles to each line
@@ -3221,12 +3215,8 @@ module tcd_tb;
     end
     wait_until_idle("before the latency cases");
     invalidate();
-    tester0.mode = 0;
-    tester1.mode = 0;
-    l1.req_ready_percent = 100;
-    l1.rsp_stall_percent = 0;
-    l1.latency_min = 3;
-    l1.latency_max = 3;
+    testers_ready();
+    l1_fixed_timing();
     latency_errors = 0;
 
     // Measure misses of maximum clusters with 20-bit offsets
@@ -3347,12 +3337,8 @@ module tcd_tb;
       fail($sformatf("tests/cases holds %0d clusters of class 15, expected 5", pool_size[15]));
     wait_until_idle("before the arbitration cases");
     invalidate();
-    tester0.mode = 0;
-    tester1.mode = 0;
-    l1.req_ready_percent = 100;
-    l1.rsp_stall_percent = 0;
-    l1.latency_min = 3;
-    l1.latency_max = 3;
+    testers_ready();
+    l1_fixed_timing();
     latency_errors = 0;
     for (int i = 0; i < 5; i++) begin
       ids[i] = fresh_id(pool[15][i]);
@@ -3438,8 +3424,7 @@ module tcd_tb;
       logic [31:0] status;
       wait_until_idle("before the queue limit");
       invalidate();
-      tester0.mode = 0;
-      tester1.mode = 0;
+      testers_ready();
       l1.rsp_stall_percent = 0;
       if (variant == 1) begin
         logic [24:0] broken;
@@ -3485,8 +3470,7 @@ module tcd_tb;
       drop_unsent();
       set_control(control_reset);
       l1.rsp_stall_percent = 0;
-      tester0.mode = 0;
-      tester1.mode = 0;
+      testers_ready();
       wait_until_idle("after the queue limit");
     end
     invalidate();
@@ -3546,8 +3530,7 @@ module tcd_tb;
       order.push_back(id);
     end
     say($sformatf("eviction order: %0d hits and %0d misses as expected", hits, misses));
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
     invalidate();
   endtask
 
@@ -3560,8 +3543,7 @@ module tcd_tb;
     wait_until_idle("before the counter carry");
     invalidate();
     clear_counters();
-    tester0.mode = 0;
-    tester1.mode = 0;
+    testers_ready();
     for (int i = 0; i < 8; i++)
       ids.push_back(fresh_id(pool[3 + i % 4][(i / 4) % pool_size[3 + i % 4]]));
     foreach (ids[i])
