@@ -441,3 +441,17 @@ log reads::
 
 The twelve bench runs took 12.2 s of simulation in all in ``arb_default``
 (run beside the second draw), against the limit of 40 s.
+
+Run bench_tasks
+---------------
+
+After the release, commit 8680a05 put the bench's repeated set-up (both
+testers always ready; the L1 always ready, without stalls, at a latency of
+3) into two tasks. Run ``bench_tasks`` (``signoff run --only
+lock,design,bench,mutants,coverage -j 7``, 306 s, from a checkout beside the
+project's own) passes. Each of its twelve bench logs equals
+``arb_default``'s once the wall and CPU times and the source line of
+``$finish`` are left out, coverage is again 99.6% of lines and 99.3% of
+branches, and the mutants give 27 of 30 and 18 of 20 (survivors 9, 19, 27,
+97 and 108: the draw that holds the bit-28 carry, as in both sign-off runs
+of ``release_1_2_1``).

@@ -195,6 +195,11 @@ route, final and ECO databases and the same figures (control score aside).
 Commit e219f85 changed the project's power check and commits 6c0357e and
 d0394d7 the testbench, its cases and the interface chapter, none a stage
 input, and runs `release_1_2` and `release_1_2_1` signed the same layout
-with them. The commits after d0394d7 change only records and documents.
-CI passed on a clean clone of 549747e, the release commit, in 8 min 16 s,
-with an empty home folder.
+with them. CI passed on a clean clone of 549747e, the release commit, in
+8 min 16 s, with an empty home folder. After the release, commit 8680a05
+put the bench's repeated tester and L1 set-up into two tasks; in run
+`bench_tasks` (`--only lock,design,bench,mutants,coverage`) every bench
+log equals `arb_default`'s but for wall times and the line of `$finish`,
+and coverage and mutants pass with the same figures (control 18 of 20, as
+in the sign-off runs' draw). The other commits after d0394d7 change only
+records and documents. CITEXT
