@@ -200,6 +200,7 @@ with them. CI passed on a clean clone of 549747e, the release commit, in
 put the bench's repeated tester and L1 set-up into two tasks; in run
 `bench_tasks` (`--only lock,design,bench,mutants,coverage`) every bench
 log equals `arb_default`'s but for wall times and the line of `$finish`,
-and coverage and mutants pass with the same figures (control 18 of 20, as
-in the sign-off runs' draw). The other commits after d0394d7 change only
-records and documents. CITEXT
+coverage is the same, and the mutants give 27 of 30 and 18 of 20 (the
+draw of the sign-off runs). The other commits after d0394d7 change only
+records and documents. CI passed on a clean clone of 8680a05 in 8 min
+43 s, with an empty home folder.
