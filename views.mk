@@ -2,8 +2,14 @@
 
 B         ?= $(BUILD_DIR)
 VIEWS_DIR ?= build/views
+# The commit stays out of every stamp, so that a commit that changes no
+# input rewrites no view. The commit in a constraint file's header and in
+# the manifest is then the one that wrote that file. The run name is a
+# setting of the steps that write it, and a new name rewrites those files.
 RUN       ?= $(notdir $(B))
 COMMIT    := $(shell git rev-parse --short HEAD)
+VIEWS_DB   := $(B)/11_eco.odb
+VIEWS_SPEF := $(B)/11_eco.spef
 
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift
@@ -13,13 +19,14 @@ VIEWS_CLOCK_PORTS := clk aclk scan_clk
 VIEWS_STA     := sta -no_init -threads $(NUM_CORES) -exit
 VIEWS_LOGS    := $(VIEWS_DIR)/logs
 VIEWS_CHECK   := $(VIEWS_DIR)/check
+VIEWS_STAMPS  := $(VIEWS_DIR)/stamps
 V := $(VIEWS_DIR)/$(DESIGN_NAME)
 
 # One model pair (late for setup, early for hold) and one constraint file for
 # each mode and corner; the functional model carries no mode in its name
 model_name = $(DESIGN_NAME)_$(if $(filter func,$(1)),,$(1)_)$(2)
-VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
-  $(VIEWS_DIR)/$(call model_name,$(mode),$(corner)).lib $(VIEWS_DIR)/$(call model_name,$(mode),$(corner))_early.lib))
+views_model_pair = $(VIEWS_DIR)/$(call model_name,$(1),$(2)).lib $(VIEWS_DIR)/$(call model_name,$(1),$(2))_early.lib
+VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_model_pair,$(mode),$(corner))))
 VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(V)_$(mode)_$(corner).sdc))
 VIEWS_FILES := $(V).gds $(V).lef $(V).v $(V)_pg.v $(V).spef $(VIEWS_MODELS) $(VIEWS_SDCS)
 
@@ -27,54 +34,89 @@ VIEWS_FILES := $(V).gds $(V).lef $(V).v $(V)_pg.v $(V).spef $(VIEWS_MODELS) $(VI
 
 views: $(VIEWS_DIR)/manifest.csv
 
-# Run a view step and record its time
+# Each step has a stamp, the md5 of its input files and of the settings
+# that it is given (VIEWS_SETTINGS_step), as the flow's stages have. A step
+# runs only when its stamp differs from the one that its last run recorded
+# in STEP.done, or when an output is missing. When only the dates are
+# newer, the outputs are touched.
+$(VIEWS_STAMPS)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(VIEWS_SETTINGS_$*)'; } | md5sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The layout files are large, so each enters the steps' stamps through a
+# stamp of its own, read once in a run
+$(VIEWS_STAMPS)/11_eco.odb.stamp: $(VIEWS_DB)
+$(VIEWS_STAMPS)/11_eco.spef.stamp: $(VIEWS_SPEF) | $(VIEWS_DB)
+$(VIEWS_STAMPS)/11_eco.gds.stamp: $(B)/11_eco.gds
+VIEWS_LAYOUT_STAMPS := $(VIEWS_STAMPS)/11_eco.odb.stamp $(VIEWS_STAMPS)/11_eco.spef.stamp
+
+# Run a view step unless its outputs were made from its current stamp, and
+# record its time
 define timed
 	@mkdir -p $(VIEWS_LOGS) $(VIEWS_CHECK)
-	@start=$$(date +%s); $(1) || { echo "views: $(2) failed, see $(VIEWS_LOGS)/$(2).log"; exit 1; }; \
-	  echo "views: $(2) done in $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_LOGS)/times
+	@if $(foreach file,$(3),[ -f $(file) ] &&) cmp -s $(VIEWS_STAMPS)/$(2).stamp $(VIEWS_STAMPS)/$(2).done; then \
+	  echo "views: $(2) unchanged"; touch $(3); \
+	else \
+	  rm -f $(VIEWS_STAMPS)/$(2).done; start=$$(date +%s); \
+	  $(1) || { echo "views: $(2) failed, see $(or $(4),$(VIEWS_LOGS)/$(2).log)"; exit 1; }; \
+	  cp $(VIEWS_STAMPS)/$(2).stamp $(VIEWS_STAMPS)/$(2).done; \
+	  echo "views: $(2) done in $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_LOGS)/times; \
+	fi
 endef
 
 # Layout and parasitics, copied under the block's name
-$(V).gds: $(B)/11_eco.gds $(B)/11_eco.odb
-	$(call timed,cp $< $@,gds)
+$(VIEWS_STAMPS)/gds.stamp: $(VIEWS_STAMPS)/11_eco.gds.stamp
+$(V).gds: $(B)/11_eco.gds $(VIEWS_DB) $(VIEWS_STAMPS)/gds.stamp
+	$(call timed,cp $(B)/11_eco.gds $@,gds,$@)
 
-$(V).spef: $(B)/11_eco.spef $(B)/11_eco.odb
-	$(call timed,cp $< $@,spef)
+$(VIEWS_STAMPS)/spef.stamp: $(VIEWS_STAMPS)/11_eco.spef.stamp
+$(V).spef: $(VIEWS_SPEF) $(VIEWS_DB) $(VIEWS_STAMPS)/spef.stamp
+	$(call timed,cp $(VIEWS_SPEF) $@,spef,$@)
 
 # Abstract and both netlists from one session
-$(V).lef $(V).v $(V)_pg.v &: $(B)/11_eco.odb flow/views.tcl
-	$(call timed,VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$< VIEWS_CLOCK_PORTS="$(VIEWS_CLOCK_PORTS)" \
-	  $(OPENROAD) -log $(VIEWS_LOGS)/abstract.log flow/views.tcl > /dev/null,abstract)
+VIEWS_SETTINGS_abstract = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_CLOCK_PORTS="$(VIEWS_CLOCK_PORTS)" \
+  DESIGN_NAME=$(DESIGN_NAME)
+$(VIEWS_STAMPS)/abstract.stamp: $(VIEWS_STAMPS)/11_eco.odb.stamp flow/views.tcl
+$(V).lef $(V).v $(V)_pg.v &: $(VIEWS_DB) flow/views.tcl $(VIEWS_STAMPS)/abstract.stamp
+	$(call timed,$(VIEWS_SETTINGS_abstract) \
+	  $(OPENROAD) -log $(VIEWS_LOGS)/abstract.log flow/views.tcl > /dev/null,abstract,$(V).lef $(V).v $(V)_pg.v)
 
 # Timing models and resolved constraints of one mode and corner
 define timing_views
-$(VIEWS_DIR)/$(call model_name,$(1),$(2)).lib $(VIEWS_DIR)/$(call model_name,$(1),$(2))_early.lib &: \
-  $(B)/11_eco.odb $(B)/11_eco.spef flow/views_timing.tcl $(VIEWS_SDC_$(1))
-	$$(call timed,VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$$($(2)_LIBS)" \
-	  VIEWS_DB=$(B)/11_eco.odb VIEWS_SPEF=$(B)/11_eco.spef VIEWS_SDC=$(VIEWS_SDC_$(1)) \
-	  $$(OPENROAD) -log $(VIEWS_LOGS)/model_$(1)_$(2).log flow/views_timing.tcl > /dev/null,model_$(1)_$(2))
+VIEWS_SETTINGS_model_$(1)_$(2) = VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$$($(2)_LIBS)" \
+  VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC_$(1)) DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR)
+$(VIEWS_STAMPS)/model_$(1)_$(2).stamp: $(VIEWS_LAYOUT_STAMPS) flow/views_timing.tcl $(VIEWS_SDC_$(1))
+$(call views_model_pair,$(1),$(2)) &: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_timing.tcl $(VIEWS_SDC_$(1)) \
+  $(VIEWS_STAMPS)/model_$(1)_$(2).stamp
+	$$(call timed,$$(VIEWS_SETTINGS_model_$(1)_$(2)) \
+	  $$(OPENROAD) -log $(VIEWS_LOGS)/model_$(1)_$(2).log flow/views_timing.tcl > /dev/null,model_$(1)_$(2),$(call views_model_pair,$(1),$(2)))
 
-$(V)_$(1)_$(2).sdc: $(B)/11_eco.odb $(B)/11_eco.spef flow/views_sdc.tcl $(VIEWS_SDC_$(1))
-	$$(call timed,VIEWS_OUT=$$@ VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$$($(2)_LIBS)" \
-	  VIEWS_DB=$(B)/11_eco.odb VIEWS_SPEF=$(B)/11_eco.spef VIEWS_SDC=$(VIEWS_SDC_$(1)) \
-	  VIEWS_RUN=$(RUN) VIEWS_COMMIT=$(COMMIT) \
-	  $$(OPENROAD) -log $(VIEWS_LOGS)/sdc_$(1)_$(2).log flow/views_sdc.tcl > /dev/null,sdc_$(1)_$(2))
+VIEWS_SETTINGS_sdc_$(1)_$(2) = VIEWS_OUT=$(V)_$(1)_$(2).sdc VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$$($(2)_LIBS)" \
+  VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_RUN=$(RUN) PLATFORM_DIR=$(PLATFORM_DIR)
+$(VIEWS_STAMPS)/sdc_$(1)_$(2).stamp: $(VIEWS_LAYOUT_STAMPS) flow/views_sdc.tcl $(VIEWS_SDC_$(1))
+$(V)_$(1)_$(2).sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sdc.tcl $(VIEWS_SDC_$(1)) $(VIEWS_STAMPS)/sdc_$(1)_$(2).stamp
+	$$(call timed,$$(VIEWS_SETTINGS_sdc_$(1)_$(2)) VIEWS_COMMIT=$(COMMIT) \
+	  $$(OPENROAD) -log $(VIEWS_LOGS)/sdc_$(1)_$(2).log flow/views_sdc.tcl > /dev/null,sdc_$(1)_$(2),$$@)
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call timing_views,$(mode),$(corner)))))
 
 # Manifest of every view, which the integrator copies to runs/
-$(VIEWS_DIR)/manifest.csv: $(VIEWS_FILES) scripts/manifest.py
-	$(call timed,python3 scripts/manifest.py --commit "$(COMMIT)" --run "$(RUN)" --root $(VIEWS_DIR) \
-	  --out $@ $(VIEWS_FILES) > $(VIEWS_LOGS)/manifest.log,manifest)
+VIEWS_SETTINGS_manifest = --run "$(RUN)" --root $(VIEWS_DIR) --out $(VIEWS_DIR)/manifest.csv $(VIEWS_FILES)
+$(VIEWS_STAMPS)/manifest.stamp: $(VIEWS_FILES) scripts/manifest.py
+$(VIEWS_DIR)/manifest.csv: $(VIEWS_FILES) scripts/manifest.py $(VIEWS_STAMPS)/manifest.stamp
+	$(call timed,python3 scripts/manifest.py --commit "$(COMMIT)" $(VIEWS_SETTINGS_manifest) \
+	  > $(VIEWS_LOGS)/manifest.log,manifest,$@)
 
 # Checks: the abstract against the die, the netlists and the pin plan, and
 # each timing model in a wrapper against the flat block
 check-views: check-views-lef check-views-model
 
 VIEWS_DIE := $(VIEWS_CHECK)/die.txt
-$(VIEWS_DIE): $(B)/11_eco.odb scripts/check_views.tcl
-	@mkdir -p $(VIEWS_CHECK)
-	@VIEWS_STEP=die VIEWS_DB=$< VIEWS_DIE=$@ $(OPENROAD) -log $(VIEWS_CHECK)/die.log scripts/check_views.tcl > /dev/null
+VIEWS_SETTINGS_die = VIEWS_STEP=die VIEWS_DB=$(VIEWS_DB) VIEWS_DIE=$(VIEWS_DIE)
+$(VIEWS_STAMPS)/die.stamp: $(VIEWS_STAMPS)/11_eco.odb.stamp scripts/check_views.tcl
+$(VIEWS_DIE): $(VIEWS_DB) scripts/check_views.tcl $(VIEWS_STAMPS)/die.stamp
+	$(call timed,$(VIEWS_SETTINGS_die) $(OPENROAD) -log $(VIEWS_CHECK)/die.log scripts/check_views.tcl > /dev/null,die,$@,$(VIEWS_CHECK)/die.log)
 
 # The abstract check, on the given files
 views_lef_check = VIEWS_STEP=lef VIEWS_TECH_LEF=$(TECH_LEF) VIEWS_LEF=$(1) VIEWS_DIE=$(VIEWS_DIE) \
@@ -94,12 +136,15 @@ views_model_check = MODEL_STEP=model MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_LIB
   [ $$status -eq 0 ] && grep -q '^CHECK MODEL PASS' $(6)
 
 define model_check
-$(call views_flat,$(1),$(2)): $(B)/11_eco.odb $(B)/11_eco.spef scripts/check_model.tcl $(VIEWS_SDC_$(1))
-	@mkdir -p $(VIEWS_CHECK)
-	@MODEL_STEP=flat MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_LIBS="$$($(2)_LIBS)" MODEL_FLAT=$$@ \
-	  MODEL_OUT=$(VIEWS_CHECK) CHECK_DB=$(B)/11_eco.odb CHECK_SPEF=$(B)/11_eco.spef MODEL_SDC=$(VIEWS_SDC_$(1)) \
+VIEWS_SETTINGS_flat_$(1)_$(2) = MODEL_STEP=flat MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_LIBS="$$($(2)_LIBS)" \
+  MODEL_FLAT=$(call views_flat,$(1),$(2)) MODEL_OUT=$(VIEWS_CHECK) CHECK_DB=$(VIEWS_DB) CHECK_SPEF=$(VIEWS_SPEF) \
+  MODEL_SDC=$(VIEWS_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR)
+$(VIEWS_STAMPS)/flat_$(1)_$(2).stamp: $(VIEWS_LAYOUT_STAMPS) scripts/check_model.tcl $(VIEWS_SDC_$(1))
+$(call views_flat,$(1),$(2)): $(VIEWS_DB) $(VIEWS_SPEF) scripts/check_model.tcl $(VIEWS_SDC_$(1)) \
+  $(VIEWS_STAMPS)/flat_$(1)_$(2).stamp
+	$$(call timed,$$(VIEWS_SETTINGS_flat_$(1)_$(2)) \
 	  $$(OPENROAD) -log $(VIEWS_CHECK)/flat_$(1)_$(2).log scripts/check_model.tcl > /dev/null || \
-	  { grep -h '^check_model' $(VIEWS_CHECK)/flat_$(1)_$(2).log; rm -f $$@; exit 1; }
+	  { grep -h '^check_model' $(VIEWS_CHECK)/flat_$(1)_$(2).log; false; },flat_$(1)_$(2),$$@,$(VIEWS_CHECK)/flat_$(1)_$(2).log)
 
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
