@@ -5,7 +5,7 @@ PICTURES_DIR ?= build/pictures
 CELL_STAGES := 2_floorplan 4_global_place 5_repair 6_place 7_1_cts 7_cts 8_1_global_route 8_global_route \
   9_route 10_final 11_eco
 
-.PHONY: reports pictures clock-drive
+.PHONY: reports pictures clock-drive clock-power
 
 # Cells added by each stage, hold buffers by path group, SRAM clocks, and
 # clock-pin slew and skew in both modes at each corner
@@ -23,6 +23,13 @@ reports: $(B)/11_eco.odb
 	  CLOCKS_MODE=$$mode CLOCKS_CORNER=$$corner CLOCKS_OUT=$(REPORTS_DIR)/clocks.csv \
 	    $(OPENROAD) -log $(REPORTS_DIR)/clocks_$${mode}_$$corner.log scripts/report_clocks.tcl || exit 1; \
 	done; done
+
+# Clock network power at peak load, from the sign-off run's per-instance power
+SIGNOFF_OUT ?= build/signoff/hendaye_tcd
+clock-power:
+	mkdir -p $(REPORTS_DIR)
+	python3 scripts/clock_power.py --signoff $(SIGNOFF_OUT) --run $(notdir $(abspath $(B)/../..)) \
+	  --out $(REPORTS_DIR)/clock_power.csv
 
 # Worst slacks with the clock pins driven by stronger buffers than the
 # constraints' BUFx2

@@ -135,6 +135,9 @@ export ECO_DATA_SLEW      := 315
 # Hold margin of the ECO stage on the routed, extracted layout, where the
 # flow's timing reads as sign-off's
 export ECO_HOLD_MARGIN    := 2
+# Cells of every hold repair, the RVT hold buffers, which the platform's
+# *xp* pattern bars
+export HOLD_CELLS         := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # clock tree, LVT buffers. The slew limit holds at the slow corner on
 # placement estimates; routing added about a third in the pilot.
@@ -145,6 +148,9 @@ export CTS_CLUSTER_SIZE     := 10
 export CTS_CLUSTER_DIAMETER := 20
 export CTS_SIZES            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
+# Leaves of the core tree clocked more than this before the latest leaf at
+# SS, on placement estimates, get delay buffers. Routed, it is about 33 ps.
+export LEAF_WINDOW          := 44
 # Port registers clocked more than this before the port registers' mean
 # arrival at SS get a delay buffer; sign-off allows 45.5 ps after routing
 export PORT_SKEW_MARGIN     := 30
@@ -155,7 +161,7 @@ export SRAM_CLOCK_LEVELS    := 2
 export SRAM_CLOCK_OFFSET    := 6.0
 # The pilot's clk tree lost 45 ps of insertion at SS from placement estimates
 # to extraction and its aclk tree 4 ps, so aclk is set that much earlier
-export ACLK_LEAD            := 40
+export ACLK_LEAD            := 68
 
 # power grid
 export MESH_PITCH := 4.8

@@ -176,6 +176,96 @@ proc repair_clock_slew {limit sizes} {
 }
 repair_clock_slew $::env(CLOCK_SLEW) $::env(CTS_SIZES)
 
+# Mean arrival at SS of the clock pins on each leaf net, registers and
+# SRAMs alike, in ps, with the pins, by the net's driver
+proc leaf_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set leaves [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {![dict exists $times $clock SS] || ![llength $driver]} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [list [expr {[dict get $times $clock SS] * 1e12}] $pin]
+  }
+  return [dict map {leaf pins} $leaves {
+    list [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}] [lmap pin $pins {lindex $pin 1}]
+  }]
+}
+
+# Add delay in front of each leaf of the core tree that arrives more than
+# LEAF_WINDOW ps before the latest leaf at SS. The tree builder balances the
+# gated branches of the cache and the lane against the free registers only
+# coarsely, and the SRAMs' own buffers hang at fixed levels. A leaf net that
+# also feeds tree buffers gets its delay on its clock pins alone. Placement
+# estimates read the routed arrivals as 0.75 times theirs plus a constant,
+# within 4 ps (one standard deviation), so the window is set there.
+set delay_cells [list {BUFx2_ASAP7_75t_L} 18 {BUFx4_ASAP7_75t_L} 25 \
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} 36 {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} 43 \
+  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L} 50 {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L} 75]
+set added 0
+for {set round 1} {$round <= 3} {incr round} {
+  set leaves [leaf_arrivals clk]
+  set means [lmap {leaf value} $leaves {lindex $value 0}]
+  set high [tcl::mathfunc::max {*}$means]
+  set low [expr {$high - $::env(LEAF_WINDOW)}]
+  set middle [expr {$high - $::env(LEAF_WINDOW) / 2.0}]
+  set early [dict filter $leaves script {leaf value} {expr {[lindex $value 0] < $low}}]
+  puts [format "cts: leaf round %d, %d leaves from %.1f to %.1f ps, %d more than %s ps early" $round \
+    [dict size $leaves] [tcl::mathfunc::min {*}$means] $high [dict size $early] $::env(LEAF_WINDOW)]
+  if {![dict size $early]} {
+    break
+  }
+
+  # Delay each early leaf by the cells that bring it nearest the middle
+  dict for {leaf value} $early {
+    lassign $value arrival pins
+    set gap [expr {$middle - $arrival}]
+    set choice ""
+    set error 1e9
+    foreach {cells delay} $delay_cells {
+      if {abs($gap - $delay) < $error} {
+        set error [expr {abs($gap - $delay)}]
+        set choice $cells
+      }
+    }
+    set inst [$block findInst $leaf]
+    set net [[$inst getFirstOutput] getNet]
+    set pure 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set pure 0
+      }
+    }
+    if {$pure && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set loads [get_pins $leaf/A]
+      lassign [$inst getLocation] x y
+    } elseif {!$pure} {
+      set loads $pins
+      set choice [string map {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} $choice]
+      lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+    } else {
+      continue
+    }
+    foreach cell $choice {
+      insert_buffer -load_pins $loads -buffer_cell $cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name leaf_delay_$added -net_name leaf_delay_net_$added
+      set loads [get_pins leaf_delay_$added/A]
+      incr added
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $added leaf delay buffers"
+repair_clock_slew $::env(CLOCK_SLEW) $::env(CTS_SIZES)
+report_clock_tree 7_cts_leaves
+
 # Mean insertion of one clock's registers at one corner, in ps
 proc mean_insertion {clock corner} {
   sta::worst_slack_cmd max
@@ -284,6 +374,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_clock_tree 7_cts_ports
 
+# Order the scan chains by leaf, now that the tree is final
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 # Count port budgets from the mean arrival from now on
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -298,7 +392,7 @@ report_stage 7_cts_setup
 # Hold is repaired here only to zero on placement estimates, so that the
 # large misses get buffers while there is room. The margin waits for the
 # global route, whose estimate is close to the routed figure.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_TREE) -max_utilization 80 -max_buffer_percent 20
+repair_hold -hold_margin $::env(HOLD_MARGIN_TREE) -max_utilization 80 -max_buffer_percent 20
 puts "cts: repairs done, [expr {[clock seconds] - $::flow_start}] s"
 
 # Legalize the repair buffers

@@ -18,7 +18,7 @@ repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 
 # Repair hold on the chains, then legalize the new buffers
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
+repair_hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect

@@ -33,7 +33,7 @@ proc repair_routed {stage kinds} {
       -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
   if {$hold} {
-    repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 2
+    repair_hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 2
   }
 
   # Let the new and resized cells move, and only them

@@ -29,7 +29,7 @@ report_stage 8_1_routed
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $::env(HOLD_MARGIN) * 1e-12} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) -max_utilization 80
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
+  repair_hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repair.rpt

@@ -21,7 +21,7 @@ report_stage 8_3_shift_routed
 # again. The scan ports' paths to the first flops have long wires, so their
 # estimate at the tree stage is far from the routed figure.
 if {[sta::worst_slack_cmd min] < $::env(HOLD_MARGIN) * 1e-12} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
+  repair_hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/8_congestion_shift.rpt

@@ -46,6 +46,16 @@ proc set_parasitics_and_dont_use {} {
   }
 }
 
+# Repair hold with the platform's hold cells, which give about twice the
+# delay per area of the smallest buffer at FF. The platform bars them with
+# every *xp* cell, so they are freed for this repair alone.
+proc repair_hold {args} {
+  set cells [get_lib_cells $::env(HOLD_CELLS)]
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
+}
+
 # Read an SDC and stop on any name that matches nothing
 proc read_constraints {sdc} {
   rename ::sta::sta_warn ::sta::sta_warn_quiet
