@@ -159,8 +159,11 @@ export PORT_SKEW_MARGIN     := 30
 export SRAM_CLOCK_BUFFER    := BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS    := 2
 export SRAM_CLOCK_OFFSET    := 6.0
-# The pilot's clk tree lost 45 ps of insertion at SS from placement estimates
-# to extraction and its aclk tree 4 ps, so aclk is set that much earlier
+# The aclk tree is set this much before the clk tree's mean at SS on
+# placement estimates. In release 1.1 the clk tree read 63 ps faster once
+# routed and the aclk tree 7 ps, so aclk ended 15 ps after clk; 68 ps puts
+# it about 12 ps before clk in the functional mode and, with the scan
+# clock's longer way to the aclk mux, about 14 ps after it in shift.
 export ACLK_LEAD            := 68
 
 # power grid

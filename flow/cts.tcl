@@ -225,6 +225,12 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {leaf value} $early {
     lassign $value arrival pins
     set gap [expr {$middle - $arrival}]
+
+    # Bring an SRAM only into the window, since its inputs' hold repair
+    # grows with every ps that its clock is later
+    if {[llength [lsearch -all -not -regexp [lmap pin $pins {get_property [get_cells -of_objects $pin] ref_name}] {^fake}]] == 0} {
+      set gap [expr {$low + 4.0 - $arrival}]
+    }
     set choice ""
     set error 1e9
     foreach {cells delay} $delay_cells {
@@ -249,21 +255,32 @@ for {set round 1} {$round <= 3} {incr round} {
       set choice [string map {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} $choice]
       lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
     } else {
+      puts "cts: leaf $leaf is driven by [[$inst getMaster] getName], left as it is"
       continue
     }
+
+    # Each insertion goes between the loads and their net, so the cells
+    # form a chain
     foreach cell $choice {
       insert_buffer -load_pins $loads -buffer_cell $cell \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name leaf_delay_$added -net_name leaf_delay_net_$added
-      set loads [get_pins leaf_delay_$added/A]
       incr added
     }
+  }
+  set placed [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] leaf_delay_*]]
+  if {$placed != $added} {
+    error "cts: $added leaf delay buffers asked for, $placed in the design"
   }
   detailed_placement
   estimate_parasitics -placement
 }
 puts "cts: $added leaf delay buffers"
 repair_clock_slew $::env(CLOCK_SLEW) $::env(CTS_SIZES)
+set means [lmap {leaf value} [leaf_arrivals clk] {lindex $value 0}]
+puts [format "cts: leaves from %.1f to %.1f ps after the slew repair, %.1f ps apart" \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+  [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 report_clock_tree 7_cts_leaves
 
 # Mean insertion of one clock's registers at one corner, in ps

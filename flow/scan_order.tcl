@@ -65,8 +65,10 @@ proc scan_load {net} {
 }
 
 # Order flops by their tree paths, each branch taken whole at its first
-# appearance
-proc branch_order {flops level} {
+# appearance, except that the branch of the chain's last flop comes last
+# at every level. The last flop then stays last, beside its lockup latch or
+# its output buffer.
+proc branch_order {flops level last} {
   if {[llength $flops] < 2} {
     return $flops
   }
@@ -77,9 +79,14 @@ proc branch_order {flops level} {
   if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] eq ""} {
     return $flops
   }
+  set keys [dict keys $groups]
+  set tail [lindex $last 1 $level]
+  if {[dict exists $groups $tail] && [lsearch -exact [dict get $groups $tail] $last] >= 0} {
+    set keys [concat [lsearch -all -inline -exact -not $keys $tail] [list $tail]]
+  }
   set ordered {}
-  dict for {key members} $groups {
-    lappend ordered {*}[branch_order $members [expr {$level + 1}]]
+  foreach key $keys {
+    lappend ordered {*}[branch_order [dict get $groups $key] [expr {$level + 1}] $last]
   }
   return $ordered
 }
@@ -112,7 +119,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set tail $load
 
   # Count the hops that change leaf
-  set ordered [branch_order $run 0]
+  set ordered [branch_order $run 0 [lindex $run end]]
+  if {[lindex $ordered end] ne [lindex $run end]} {
+    error "scan order: chain $chain would end on another flop"
+  }
   foreach list [list $run $ordered] counter {crossings_before crossings_after} {
     set previous ""
     foreach flop $list {

@@ -48,12 +48,15 @@ proc set_parasitics_and_dont_use {} {
 
 # Repair hold with the platform's hold cells, which give about twice the
 # delay per area of the smallest buffer at FF. The platform bars them with
-# every *xp* cell, so they are freed for this repair alone.
+# every *xp* cell, so they are freed for this repair alone. They take about
+# 80 ps at SS, so a path with less setup slack than that is left to a second
+# repair with the plain buffers.
 proc repair_hold {args} {
   set cells [get_lib_cells $::env(HOLD_CELLS)]
   unset_dont_use $cells
   repair_timing -hold {*}$args
   set_dont_use $cells
+  repair_timing -hold {*}$args
 }
 
 # Read an SDC and stop on any name that matches nothing
