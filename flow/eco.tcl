@@ -78,6 +78,32 @@ puts "eco: $count slew drivers to SLVT"
 puts "eco: [dict size $swapped] cells swapped in all"
 report_stage 11_eco_swapped
 
+# Trim the aclk tree's lead on clk at SS by swapping its delay buffers to
+# SLVT, one at a time. The scan clock reaches the aclk mux later than the
+# core mux, so in shift the aclk registers sit about 37 ps later against
+# the core registers than in the functional mode. A lead of ACLK_ECO_LEAD
+# in the functional mode puts them about as far on the other side in
+# shift, and the placement estimates of the tree stage set it only to a
+# delay buffer's step.
+proc tree_lead {} {
+  set means {}
+  foreach clock {clk aclk} {
+    lassign [::clock_arrival::measure $clock] name pins corners
+    dict set means $clock [expr {[dict get $corners SS] * 1e12}]
+  }
+  return [expr {[dict get $means clk] - [dict get $means aclk]}]
+}
+set lead [tree_lead]
+set trims 0
+foreach buffer [lsort -dictionary [get_full_name [get_cells aclk_delay_*]]] {
+  if {$lead >= $::env(ACLK_ECO_LEAD)} {
+    break
+  }
+  incr trims [swap_to_slvt [get_cells $buffer]]
+  set lead [tree_lead]
+}
+puts [format "eco: %d aclk delay buffers to SLVT, clk minus aclk at SS %.1f ps" $trims $lead]
+
 # Repair what the swaps left, with routed buffers and resized cells
 source flow/eco_repair.tcl
 repair_routed 11_eco_repair {setup hold}

@@ -14,7 +14,7 @@ proc cell_kind {name master} {
   }
   switch -glob -- $name {
     hold* { return hold_buffers }
-    clkbuf* - clkload* - delaybuf* - aclk_delay* - sram_clock_buffer* - port_delay* - clknet* { return tree_buffers }
+    clkbuf* - clkload* - delaybuf* - aclk_delay* - sram_clock_buffer* - port_delay* - leaf_delay* - clknet* { return tree_buffers }
     input* - output* - scan_mode_buffer* - scan_en_buffer* { return port_buffers }
     fanout* - load_slew* - wire* - rebuffer* - split* - max_cap* - max_length* - clone* { return repair_cells }
     PHY_EDGE* - TAP* { return taps }
