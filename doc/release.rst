@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Commits and runs
+----------------
+
+=========== ========= ==================================== ====================
+Release     Commit    Sign-off runs                        Layout
+=========== ========= ==================================== ====================
+1.2.1       549747e   ``release_1_2_1``, bench of d0394d7  release 1.1's
+1.2         b8a7825   ``release_1_2``, bench of 6c0357e    release 1.1's
+1.1         01ea368   ``release11_clean``, flow of         its own
+                      460720e, end to end
+1.0         081992f   ``release3``, and ``release_clean``  its own
+                      end to end (commit 1fe911f)
+=========== ========= ==================================== ====================
+
+Every sign-off run above ends ``SIGNOFF PASS`` with the sign-off limits
+compared. The end-to-end runs built every stage and the views from a clean
+checkout with an empty ``build/``, at 7 threads (detailed routing on 4): 2 h
+0 min for release 1.0 and 1 h 58 min for release 1.1, on a machine shared
+by the two runs. Release 1.0's run rebuilt every database of ``release3``
+byte for byte but the global route's (same guides, different bytes) and
+repeated every figure but the mutants' control score (19 of 20 against 18).
+Commit dab833f, after release 1.1, changed only the timing reports of the
+route and final stages, and run ``release12_clean`` built it end to end with
+the same route, final and ECO databases and figures. Commit e219f85 changed
+the project's power check, and commits 6c0357e and d0394d7 the testbench, its
+cases and the interface chapter, none of them a stage input. Commit 8680a05,
+after release 1.2.1, put the bench's repeated tester and L1 set-up into two
+tasks; in run ``bench_tasks`` every bench log equals ``arb_default``'s but
+for wall times and the line of ``$finish``, and coverage and the mutant
+scores are those of the sign-off runs. CI passed on clean clones of 549747e
+(8 min 16 s) and 8680a05 (8 min 43 s) with an empty home folder.
+
 Release 1.2.1
 -------------
 

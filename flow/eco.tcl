@@ -95,7 +95,8 @@ proc tree_lead {} {
 }
 set lead [tree_lead]
 set trims 0
-foreach buffer [lsort -dictionary [get_full_name [get_cells aclk_delay_*]]] {
+set names [lsort -dictionary [lmap cell [get_cells aclk_delay_*] {get_full_name $cell}]]
+foreach buffer $names {
   if {$lead >= $::env(ACLK_ECO_LEAD)} {
     break
   }
