@@ -5,7 +5,7 @@ PICTURES_DIR ?= build/pictures
 CELL_STAGES := 2_floorplan 4_global_place 5_repair 6_place 7_1_cts 7_cts 8_1_global_route 8_global_route \
   9_route 10_final 11_eco
 
-.PHONY: reports pictures clock-drive clock-power
+.PHONY: reports pictures clock-drive clock-power clock-sinks
 
 # Cells added by each stage, hold buffers by path group, SRAM clocks, and
 # clock-pin slew and skew in both modes at each corner
@@ -23,6 +23,16 @@ reports: $(B)/11_eco.odb
 	  CLOCKS_MODE=$$mode CLOCKS_CORNER=$$corner CLOCKS_OUT=$(REPORTS_DIR)/clocks.csv \
 	    $(OPENROAD) -log $(REPORTS_DIR)/clocks_$${mode}_$$corner.log scripts/report_clocks.tcl || exit 1; \
 	done; done
+
+# Every clock pin's arrival and tree path per mode and corner, and the hold
+# buffers by source and loads
+clock-sinks: $(B)/11_eco.odb
+	mkdir -p $(REPORTS_DIR)
+	for mode in func shift; do for corner in SS FF; do \
+	  SINKS_MODE=$$mode SINKS_CORNER=$$corner SINKS_OUT=$(REPORTS_DIR)/sinks_$${mode}_$$corner.csv \
+	    $(OPENROAD) -log $(REPORTS_DIR)/sinks_$${mode}_$$corner.log scripts/report_clock_sinks.tcl || exit 1; \
+	done; done
+	TRACE_OUT=$(REPORTS_DIR)/hold_trace.csv $(OPENROAD) -log $(REPORTS_DIR)/hold_trace.log scripts/trace_hold.tcl
 
 # Clock network power at peak load, from the sign-off run's per-instance power
 SIGNOFF_OUT ?= build/signoff/hendaye_tcd
