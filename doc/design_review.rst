@@ -329,3 +329,86 @@ simulated beside the unmutated RTL in all twelve runs (run record
        sources, and a survivor of long-counter logic is drawn in some runs
        and not in others.
      - Run record *Surviving mutants*, section *Control score*.
+
+Review of the clock recovery
+----------------------------
+
+The change of the clocking and scan plan for release 1.3 (leaf delay
+window, scan order by tree leaf, hold cells, ``aclk`` lead) was reviewed
+by working cases through the flow of commit a5820e4 and the specification
+text, by someone who had no part in it. It found no fault of high severity.
+The rows below give its findings and what the flow now does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - A leaf that needs two or three delay cells. ``insert_buffer`` adds
+       a number to the buffer's name, so the second cell found no load and
+       only the first went in (60 of 68 buffers in run ``clock_trial``).
+     - Medium
+     - Each cell is inserted in front of the leaf's original loads, which
+       chains them, and the tree stage stops when the count of
+       ``leaf_delay`` cells differs from the count asked for.
+     - Tree-stage log of run ``clock_run`` (68 asked, 68 placed).
+   * - DR-28
+     - Nothing measured the leaves after the last round and the final
+       clock slew repair, which can upsize a delay cell and shorten it.
+     - Medium
+     - The tree stage prints the leaves' spread after the slew repair.
+       The routed skew is measured by ``make reports`` and recorded against
+       its target, not stopped on, since a miss is listed with its cause.
+     - ``scripts/report_clocks.tcl`` in runs ``clock_run`` and
+       ``aclk_trim`` (run record *Clock tree and hold repair*).
+   * - DR-29
+     - The reorder kept each chain's first flop but not its last: the hop
+       into each lockup latch grew from under 1 um to 129 to 144 um, and
+       the last flop moved up to 152 um from its scan output.
+     - Medium
+     - The branch of the chain's last flop comes last at every level of
+       the order, so the last flop stays beside its latch or output
+       buffer; the stage stops if a chain would end on another flop.
+     - Run ``x4`` at the global route: latches 0.8 to 1.5 um from their
+       launching flops; ``check-scan`` and the floorplan check's chain count
+       in ``make signoff-checks``.
+   * - DR-30
+     - The SRAM leaves were brought to the window's middle, later than the
+       specification's "a little before the registers", which costs hold
+       buffers on every SRAM input and gains no setup.
+     - Medium
+     - An SRAM's own buffer is brought only 4 ps into the window.
+     - ``scripts/report_sram_clocks.tcl`` in ``make reports``.
+   * - DR-31
+     - The specification said one or two delay buffers, every leaf, and a
+       kept chain end, which the flow of a5820e4 did not match.
+     - Medium
+     - The specification states up to three buffers, the SRAMs' smaller
+       delay and the kept last flop; a leaf driven by anything but a buffer
+       is named in the log and left alone.
+     - Reading of *Clocks and modes* and *Scan* against ``flow/cts.tcl``
+       and ``flow/scan_order.tcl``.
+   * - DR-32
+     - ``HB4xp67`` takes about 80 ps at SS, so hold repair backs out of a
+       path with less setup slack than that, where ``BUFx2`` would fit; its
+       capacitance limit is 23 fF.
+     - Low
+     - A second hold repair with the plain buffers follows each repair
+       with the hold cells.
+     - Sign-off's slack, electrical, DRC and LVS checks in run
+       ``clock_run``; 139 ``BUFx2`` and 2,076 ``HB4xp67`` among its 2,215 hold
+       buffers.
+   * - DR-33
+     - ``ACLK_LEAD`` of 68 ps moves ``aclk`` hold and setup by about
+       28 ps at SS, and the check of the two trees' match reads only the
+       functional mode.
+     - Low
+     - None in the check; the shift mode's offset is measured by
+       ``make reports`` and trimmed by the ECO stage (``ACLK_ECO_LEAD``).
+     - ``check-clock-insertion``; run record *Clock tree and hold repair*,
+       section *Shift skew*.

@@ -52,3 +52,9 @@ release12_clean,eco,16.3,0.0,4.2,,0,,74747
 release12_clean,signoff,16.5,,4.2,,0,10345,74747
 release_1_2,signoff,16.5,,4.2,,0,10345,74747
 release_1_2_1,signoff,16.5,,4.2,,0,10345,74747
+clock_trial,eco,20.6,0.0,1.7,,0,,71470
+clock_trial,signoff,21.0,,1.7,,0,10181,71470
+clock_run,route,-3.2,-3.2,-2.3,,0,,71496
+clock_run,eco,20.4,0.0,2.5,,0,,71502
+clock_run,signoff,20.4,,2.5,,0,10179,71502
+aclk_trim,signoff,20.4,,2.5,,0,10179,71502

@@ -16,39 +16,22 @@ The routed layout of release 1.1 (run `release11_clean`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.2.1 is commit 549747e.** It is release 1.2 with the cache
-port's arbitration tested: the interface states the round robin's order and
-two latencies on fixed clusters where one lane's reads meet, and
-`+test=review_cases +part=arbitration` checks them, so the two arbiter
-mutants that release 1.2 left alive are caught. On release 1.1's layout and
-the bench of commit d0394d7, `signoff run --record` (run `release_1_2_1`)
-and `signoff run --release` both end `SIGNOFF PASS`, with the sign-off
-limits compared, and `make signoff-checks`, `make check-views` and
-`make checks-selftest` pass.
+**Release 1.2.1 is commit 549747e.** It has release 1.1's RTL, flow and
+layout and the current testbench; `signoff run --record` (run
+`release_1_2_1`) and `signoff run --release` both end `SIGNOFF PASS` on it,
+with the sign-off limits compared. `doc/release.rst` gives every release,
+its commit, its runs and its known limits.
 
-Release 1.2 is commit b8a7825. It has the
-RTL, flow and layout of release 1.1 with a better testbench (zero
-coordinate sums, the counters' carry into their upper half) and the peak-load
-power split counted as the specification counts the SRAMs. On release 1.1's
-layout and the bench of commit 6c0357e, `signoff run --record` (run
-`release_1_2`) and `signoff run --release` both end `SIGNOFF PASS`, with
-the sign-off limits compared, and `make signoff-checks` passes.
-
-Release 1.1 is commit 01ea368. Release 1.1 is release 1.0 with the ECO
-stage reading the extracted wires before the constraints, so that the flow
-reads setup as sign-off does (setup at SS +16.5 ps against +11.3 ps). A
-clean checkout of its flow (commit 460720e) with an empty `build/` ran
-`make signoff` and `make views` end to end in 1 h 58 min at 7 threads
-(detailed routing on 4), ending `SIGNOFF PASS` in both modes with the
-project's own checks and the hand-off views' checks passing (run
-`release11_clean`).
-
-Release 1.0 is commit 081992f. Its end-to-end run from a clean checkout
-(run `release_clean`, commit 1fe911f, whose flow is 081992f's) rebuilt
-every database of its sign-off byte for byte but the global route's (same
-guides, different bytes) and repeated every figure but the mutants'
-control score (19 of 20 against 18).
-`doc/release.rst` says what each release contains and its known limits.
+Release 1.3 is not declared yet. Main carries its flow: the clock tree's
+early leaves are delayed into one window, the scan chains are reordered by
+clock-tree leaf once the tree is built, hold is repaired with the platform's
+hold cells, and the ECO stage trims the `aclk` tree's lead. From a clean
+checkout of commit 0d8590b with an empty `build/`, `make signoff` (run
+`clock_run`) ends `SIGNOFF PASS` and `SIGNOFF CHECKS PASS` and meets every
+release-1.3 target below but the shift-mode skew (46.3 ps against 45.5).
+The ECO stage's trim for it (commit d850b31), run on that run's routed
+database (run `aclk_trim`), meets that one too, with `SIGNOFF PASS`. The
+causes, fixes and figures are in `runs/clock_recovery.rst`.
 
 ## Targets and results
 
@@ -86,6 +69,33 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30, 18 of 20 in both sign-off runs, which drew the bit-28 carry (19 of 20 in `arb_default`, which did not); second draw (`--seed 2`) 29 of 30, 17 of 20 | `release_1_2_1`, `arb_default`, `arb_seed2` (`runs/mutants.rst`) |
 
 This is one level, so there is no flat timing across a hierarchy to run.
+
+The targets of release 1.3, on the final layout, by the project's own
+reports (`make reports`, `make clock-power`, `make signoff-checks`). Skew is
+the spread of the rising-edge arrival over every register and SRAM clock
+pin of the clock, at SS unless a corner is named.
+
+| Target | Limit | Release 1.1 (`release11_clean`) | `clock_run` (0d8590b) | `aclk_trim` (d850b31) |
+|---|---|---|---|---|
+| `clk` skew, `func`, SS (TT, FF) | at most 45.5 ps | 84.1 ps (69.8, 61.5) | 38.3 ps (38.4, 39.0) | 38.3 ps (38.4, 39.0) |
+| `scan_clk` skew, `shift`, SS (TT, FF) | at most 45.5 ps | 99.4 ps (69.8, 61.5) | 46.3 ps (38.4, 39.0), missed | 38.3 ps (38.4, 39.0) |
+| `clk` insertion at SS, min to max (mean) | reported | 333.7 to 417.9 (391.4) ps | 376.2 to 414.6 (392.9) ps | the same |
+| `aclk` mean against `clk` at SS | within 30 ps | 14.8 ps after | 8.0 ps before | 19.5 ps before |
+| Hold buffers, area | at most 2,787 | 5,574, 406.3 um2 | 2,215, 222.0 um2 | 2,215, 222.0 um2 |
+| Clock network power at peak load | reported | 13.93 mW | 14.11 mW | 14.11 mW |
+| Peak-load power, SRAMs as specified | at most 68.02 mW | 68.02 mW | 67.31 mW | 67.31 mW |
+| Placed cells | fewer than 74,747 | 74,747 | 71,502 | 71,502 |
+| Setup at SS | +16.5 ps or better | +16.5 ps | +20.4 ps | +20.4 ps |
+| Hold, every corner, both modes | met | +4.2 ps worst | +2.5 ps worst (FF) | +2.5 ps worst (FF) |
+| Port registers against their mean | within 45.5 ps | 16.6 ps | 18.4 ps | 18.4 ps |
+| Clock-pin slew at TT (SS) | at most 60 ps | 46.2 (49.2) ps | 39.6 (49.3) ps | 39.6 (49.3) ps |
+| Grid, outline, macros, die | as released | 215.352 x 154.440 um | the same placement database, byte for byte; IR drop 2.03% / 2.17% | the same |
+
+`clock_run` is a clean `make signoff` from an empty `build/`. `aclk_trim`
+ran the ECO stage of d850b31 again on `clock_run`'s routed database and
+then `make signoff`; both end `SIGNOFF PASS` and `SIGNOFF CHECKS PASS`.
+`runs/clock_recovery.rst` gives the hold buffers by group and every other
+figure before and after.
 
 ## What is closed
 
@@ -142,11 +152,34 @@ This is one level, so there is no flat timing across a hierarchy to run.
   aligner and decoder reads meet, one served each way, and
   `+test=review_cases +part=arbitration` checks them (case class 15). Both
   arbiter mutants are caught (runs `arb_default`, `arb_seed2`).
+- The hand-off views rebuild by content (commit 8972006): each view step
+  has a stamp of its inputs' content and settings, as the flow's stages do,
+  so a fresh clone with the built layout rewrites no view (16 steps
+  unchanged in 1.3 s, against about 10 min).
+- The clock tree's skew and the hold repair, on main: causes read from
+  release 1.1's layout, fixes at the causes, and a clean `make signoff`
+  (run `clock_run`) that passes with every release-1.3 target met but
+  the shift-mode skew (`runs/clock_recovery.rst`).
 
 ## What is open
 
 `signoff/pending` is empty: every sign-off check passes.
 
+- Release 1.3 is not declared. It needs a clean `make signoff` and a
+  `signoff run --release` of main, with the views, the manifest, the
+  picture and the integration notes renewed from that run.
+- Shift-mode skew: run `clock_run` read 46.3 ps at SS against 45.5, the
+  41 `aclk` registers 28.9 ps after the core registers' mean. The ECO
+  stage now trims the `aclk` lead to 18 ps, and run `aclk_trim` read
+  38.3 ps with it, but that run reran only the ECO stage on `clock_run`'s
+  databases; a clean run of main has not ended yet.
+- The seven latest leaves of the clock tree, a cache branch on long nets,
+  set the window's top; four attempts to bring them forward failed
+  (`runs/clock_recovery.rst`, section *What was tried and dropped*).
+- The write path into the cache SRAMs now holds about half of the hold
+  buffers (1,023 of 2,215 in `clock_run`), and the hold report leaves 331
+  of them on no functional path, since its search stops at eight paths to
+  an endpoint.
 - The mutants' control score moves between sign-off runs (18 or 19 of 20;
   the bar is 14) because sign-off's default draw holds a different control
   list in different runs of the same sources; the bench repeats exactly
@@ -175,8 +208,10 @@ Python 3 and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
 | `make ci` | The test command: model check, bench, mutants and coverage, four-state check, flow to global placement with its gates and the floorplan check, and `signoff --early` |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final`, `eco` | Flow stages into `build/flow/`; each reruns only when the content of its inputs changes |
 | `make signoff` | Every stage, `signoff run signoff/hendaye_tcd.toml`, the project's own checks (`make signoff-checks`) and the hand-off views with their checks (`make views check-views`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make views`, `make check-views`, `make views-selftest` | The hand-off views into `build/views/`, their checks, and each check on a bad input |
+| `make views`, `make check-views`, `make views-selftest` | The hand-off views into `build/views/`, their checks, and each check on a bad input; each view step reruns only when the content of its inputs changes |
 | `make reports`, `make pictures` | Cells by stage, hold buffers by path group, SRAM clocks, clock slew and skew per mode and corner; the layout by unit |
+| `make clock-sinks` | Every clock pin's arrival with its path through the tree, per mode and corner, and the hold buffers traced to their sources and loads |
+| `make clock-power` | Clock network power at peak load from the sign-off run's per-instance power (`build/reports/clock_power.csv`) |
 | `make clock-drive` | Worst slacks with the clock pins driven by stronger buffers than the constraints' (`runs/clock_drive.csv`) |
 | `make checks-selftest` | Runs each of the project's own sign-off checks on a bad input, which must fail |
 | `make sources` | Copies the bump feed points of the power grid step into the sign-off configuration |
@@ -187,20 +222,8 @@ Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
 exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
-The RTL is that of commit 6002aa4. Run `release11_clean` built every stage
-and the views from a clean checkout of commit 460720e. Commit dab833f
-changed only the timing reports of the route and final stages, and run
-`release12_clean` built it end to end from a clean checkout with the same
-route, final and ECO databases and the same figures (control score aside).
-Commit e219f85 changed the project's power check and commits 6c0357e and
-d0394d7 the testbench, its cases and the interface chapter, none a stage
-input, and runs `release_1_2` and `release_1_2_1` signed the same layout
-with them. CI passed on a clean clone of 549747e, the release commit, in
-8 min 16 s, with an empty home folder. After the release, commit 8680a05
-put the bench's repeated tester and L1 set-up into two tasks; in run
-`bench_tasks` (`--only lock,design,bench,mutants,coverage`) every bench
-log equals `arb_default`'s but for wall times and the line of `$finish`,
-coverage is the same, and the mutants give 27 of 30 and 18 of 20 (the
-draw of the sign-off runs). The other commits after d0394d7 change only
-records and documents. CI passed on a clean clone of 8680a05 in 8 min
-43 s, with an empty home folder.
+The RTL is that of commit 6002aa4. `doc/release.rst` (section *Commits
+and runs*) lists the commit and the runs of every release. Figures of main
+come from run `clock_run` at commit 0d8590b; later commits change the ECO
+stage's `aclk` trim (run `aclk_trim`), the cell report's sorting and the
+documents.
