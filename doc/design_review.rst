@@ -335,8 +335,8 @@ Review of the clock recovery
 
 The change of the clocking and scan plan for release 1.3 (leaf delay
 window, scan order by tree leaf, hold cells, ``aclk`` lead) was reviewed
-by working cases through the flow of commit a5820e4 and the specification
-text, by someone who had no part in it. It found no fault of high severity.
+apart from its making, by working cases through the flow of commit a5820e4
+and the specification text. The review found no fault of high severity.
 The rows below give its findings and what the flow now does.
 
 .. list-table::
