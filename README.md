@@ -155,7 +155,9 @@ figure before and after.
 - The hand-off views rebuild by content (commit 8972006): each view step
   has a stamp of its inputs' content and settings, as the flow's stages do,
   so a fresh clone with the built layout rewrites no view (16 steps
-  unchanged in 1.3 s, against about 10 min).
+  unchanged in 1.3 s, against about 10 min). On run `clock_run`'s build,
+  with every tracked file touched, `make views` reran no stage and no view
+  in 2.1 s.
 - The clock tree's skew and the hold repair, on main: causes read from
   release 1.1's layout, fixes at the causes, and a clean `make signoff`
   (run `clock_run`) that passes with every release-1.3 target met but
