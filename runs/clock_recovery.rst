@@ -203,6 +203,7 @@ Run              Commit    What it ran
 ``clock_run``    0d8590b   ``make signoff SIGNOFF_ARGS=--record``, ``make
                            reports``, ``make pictures``, ``make clock-power``
 ``aclk_trim``    d850b31   the ECO stage again and ``make signoff``
+``clock_clean``  d850b31   ``make signoff``, stopped in sign-off
 ================ ========= ================================================
 
 ``clock_trial`` and ``clock_run`` end ``SIGNOFF PASS`` (28 passed, the
@@ -305,4 +306,8 @@ Peak-load power as signed off                   97.87 mW
 ``aclk_trim`` ends ``SIGNOFF PASS`` (29 passed, the record of release
 1.2.1 compared) and ``SIGNOFF CHECKS PASS``; its views were not built.
 It is not a clean build: the stages before the ECO stage are
-``clock_run``'s.
+``clock_run``'s. The clean build of the same commit, ``clock_clean``,
+reached the end of its ECO stage with the same three swaps, a lead of
+19.5 ps and the same skew at SS and FF in both modes by
+``scripts/report_clocks.tcl``; it was stopped before its sign-off ended,
+so it signs nothing off.

@@ -58,3 +58,4 @@ clock_run,route,-3.2,-3.2,-2.3,,0,,71496
 clock_run,eco,20.4,0.0,2.5,,0,,71502
 clock_run,signoff,20.4,,2.5,,0,10179,71502
 aclk_trim,signoff,20.4,,2.5,,0,10179,71502
+clock_clean,eco,20.4,0.0,2.5,,,,71502

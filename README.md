@@ -174,7 +174,10 @@ figure before and after.
   41 `aclk` registers 28.9 ps after the core registers' mean. The ECO
   stage now trims the `aclk` lead to 18 ps, and run `aclk_trim` read
   38.3 ps with it, but that run reran only the ECO stage on `clock_run`'s
-  databases; a clean run of main has not ended yet.
+  databases. A clean `make signoff` of d850b31 (run `clock_clean`)
+  reached the end of its ECO stage with the same clock figures (`clk` and
+  `scan_clk` 38.3 ps at SS, `aclk` 19.5 ps before `clk`, flow setup
+  +20.4 ps and hold +2.5 ps) and was stopped before its sign-off ended.
 - The seven latest leaves of the clock tree, a cache branch on long nets,
   set the window's top; four attempts to bring them forward failed
   (`runs/clock_recovery.rst`, section *What was tried and dropped*).
