@@ -334,7 +334,7 @@ Review of the clock recovery
 ----------------------------
 
 The change of the clocking and scan plan for release 1.3 (leaf delay
-window, scan order by tree leaf, hold cells, ``aclk`` lead) was reviewed
+window, scan order by tree leaf, hold cells, ``aclk`` advance) was reviewed
 apart from its making, by working cases through the flow of commit a5820e4
 and the specification text. The review found no fault of high severity.
 The rows below give its findings and what the flow now does.
@@ -409,6 +409,6 @@ The rows below give its findings and what the flow now does.
        functional mode.
      - Low
      - None in the check; the shift mode's offset is measured by
-       ``make reports`` and trimmed by the ECO stage (``ACLK_ECO_LEAD``).
+       ``make reports`` and trimmed by the ECO stage (``ACLK_ECO_ADVANCE``).
      - ``check-clock-insertion``; run record *Clock tree and hold repair*,
        section *Shift skew*.

@@ -165,11 +165,11 @@ export SRAM_CLOCK_OFFSET    := 6.0
 # it about 12 ps before clk in the functional mode and, with the scan
 # clock's longer way to the aclk mux, about 14 ps after it in shift.
 export ACLK_LEAD            := 68
-# Lead of the aclk tree's mean on clk's at SS that the ECO stage trims to.
+# Advance of the aclk tree's mean on clk's at SS that the ECO stage trims to.
 # In run clock_run the functional mode read aclk 8.0 ps before clk and
 # shift 28.9 ps after the core registers, 36.9 ps apart; half of that
 # balances the two modes.
-export ACLK_ECO_LEAD        := 18
+export ACLK_ECO_ADVANCE     := 18
 
 # power grid
 export MESH_PITCH := 4.8

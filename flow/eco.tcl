@@ -78,14 +78,14 @@ puts "eco: $count slew drivers to SLVT"
 puts "eco: [dict size $swapped] cells swapped in all"
 report_stage 11_eco_swapped
 
-# Trim the aclk tree's lead on clk at SS by swapping its delay buffers to
-# SLVT, one at a time. The scan clock reaches the aclk mux later than the
-# core mux, so in shift the aclk registers sit about 37 ps later against
-# the core registers than in the functional mode. A lead of ACLK_ECO_LEAD
-# in the functional mode puts them about as far on the other side in
-# shift, and the placement estimates of the tree stage set it only to a
-# delay buffer's step.
-proc tree_lead {} {
+# Trim how far the aclk tree runs ahead of clk at SS by swapping its delay
+# buffers to SLVT, one at a time. The scan clock reaches the aclk mux later
+# than the core mux, so in shift the aclk registers sit about 37 ps later
+# against the core registers than in the functional mode. An advance of
+# ACLK_ECO_ADVANCE in the functional mode puts them about as far on the
+# other side in shift, and the placement estimates of the tree stage set it
+# only to a delay buffer's step.
+proc tree_advance {} {
   set means {}
   foreach clock {clk aclk} {
     lassign [::clock_arrival::measure $clock] name pins corners
@@ -93,17 +93,17 @@ proc tree_lead {} {
   }
   return [expr {[dict get $means clk] - [dict get $means aclk]}]
 }
-set lead [tree_lead]
+set advance [tree_advance]
 set trims 0
 set names [lsort -dictionary [lmap cell [get_cells aclk_delay_*] {get_full_name $cell}]]
 foreach buffer $names {
-  if {$lead >= $::env(ACLK_ECO_LEAD)} {
+  if {$advance >= $::env(ACLK_ECO_ADVANCE)} {
     break
   }
   incr trims [swap_to_slvt [get_cells $buffer]]
-  set lead [tree_lead]
+  set advance [tree_advance]
 }
-puts [format "eco: %d aclk delay buffers to SLVT, clk minus aclk at SS %.1f ps" $trims $lead]
+puts [format "eco: %d aclk delay buffers to SLVT, clk minus aclk at SS %.1f ps" $trims $advance]
 
 # Repair what the swaps left, with routed buffers and resized cells
 source flow/eco_repair.tcl

@@ -149,12 +149,12 @@ for byte).
   (44 ps) before the latest leaf at SS, on estimates, gets up to three
   delay buffers (``BUFx2`` or ``BUFx4``, chosen for the gap to the window's
   middle); an SRAM's own buffer is brought only just into the window, so it
-  keeps most of its lead on its senders. 57 leaves were early in the first
+  stays a little before its senders. 57 leaves were early in the first
   round, and 68 delay buffers went in. The SRAM banks 2 and 3 are among them.
 * *aclk.* ``ACLK_LEAD`` is 68 ps, from the routed offsets above, for
   ``aclk`` about 12 ps before ``clk`` in the functional mode and about as
   much after it in shift. Run ``clock_run`` read 8.0 ps before and 28.9 ps
-  after, so the ECO stage now trims the lead to ``ACLK_ECO_LEAD`` (18 ps)
+  after, so the ECO stage now trims the advance to ``ACLK_ECO_ADVANCE`` (18 ps)
   by swapping ``aclk`` delay buffers to SLVT, which moves no cell and no
   wire (section *Shift skew* below).
 
@@ -214,6 +214,13 @@ same checksum) and its flow took 1 h 36 min to the ECO stage's end, against
 1 h 17 min for ``release11_clean``. Detailed routing took 43 min and the ECO
 stage 24 min, against 41 and 4: the ECO stage's incremental route had 12
 violations to clear after its pin access.
+
+The reports of ``clock_run`` are in ``runs/clock_run/`` (clock skew per
+mode and corner, hold buffers by group, cells by stage, SRAM clocks, clock
+power with release 1.2.1's beside it, and the layout by unit), and the
+clock report of ``aclk_trim`` in ``runs/aclk_trim/``. The layout of
+``clock_run`` has release 1.1's placement, so its picture differs from
+``runs/layout_units.png`` only in the tree and the hold cells.
 
 Before and after
 ----------------
@@ -283,12 +290,12 @@ Shift skew
 same run read ``aclk`` 8.0 ps before ``clk`` (``clock_trial``: 12.7), and
 in shift 28.9 ps after the core registers' mean, since the scan clock
 reaches the ``aclk`` mux later than the core mux. The tree stage sets the
-lead in steps of one ``BUFx4`` (about 24 ps on estimates), too coarse for
+advance in steps of one ``BUFx4`` (about 24 ps on estimates), too coarse for
 the 37 ps between the modes. The ECO stage therefore trims it on the
 extracted layout, in steps of about 4 ps, to 18 ps, which puts the ``aclk``
 registers about 19 ps after the core mean in shift, inside the core's own
 spread, and 18 ps before it in the functional mode, inside the 30 ps that
-the specification allows. In ``aclk_trim`` three swaps took the lead from
+the specification allows. In ``aclk_trim`` three swaps took the advance from
 8.0 to 19.5 ps, and the figures moved as follows; every other figure of the
 table above is ``clock_run``'s to the recorded digit.
 
@@ -307,7 +314,7 @@ Peak-load power as signed off                   97.87 mW
 1.2.1 compared) and ``SIGNOFF CHECKS PASS``; its views were not built.
 It is not a clean build: the stages before the ECO stage are
 ``clock_run``'s. The clean build of the same commit, ``clock_clean``,
-reached the end of its ECO stage with the same three swaps, a lead of
+reached the end of its ECO stage with the same three swaps, an advance of
 19.5 ps and the same skew at SS and FF in both modes by
 ``scripts/report_clocks.tcl``; it was stopped before its sign-off ended,
 so it signs nothing off.

@@ -3,26 +3,9 @@
 # One corner and one mode a session, with only that corner's libraries
 # loaded. Writes one row per register or SRAM clock pin to SINKS_OUT: its
 # rising-edge arrival, its clock gate and the tree cells from the mux down.
-set build $::env(BUILD_DIR)
 set corner $::env(SINKS_CORNER)
 set mode $::env(SINKS_MODE)
-set_thread_count $::env(NUM_CORES)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(${corner}_LIBS) {
-  read_liberty $lib
-}
-read_db $build/11_eco.odb
-read_spef $build/11_eco.spef
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-source $::env(SDC_[string toupper $mode])
-set_propagated_clock [all_clocks]
-
-# Free the scan enable in shift, as report_clocks.tcl does
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-sta::worst_slack_cmd max
+source scripts/clock_session.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -2,27 +2,9 @@
 
 # One corner and one mode a session, with only that corner's libraries
 # loaded. Appends one row per clock to the CSV file in CLOCKS_OUT.
-set build $::env(BUILD_DIR)
 set corner $::env(CLOCKS_CORNER)
 set mode $::env(CLOCKS_MODE)
-set_thread_count $::env(NUM_CORES)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(${corner}_LIBS) {
-  read_liberty $lib
-}
-read_db $build/11_eco.odb
-read_spef $build/11_eco.spef
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-source $::env(SDC_[string toupper $mode])
-set_propagated_clock [all_clocks]
-
-# Free the scan enable in shift, as the flow's shift repairs do, because
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-sta::worst_slack_cmd max
+source scripts/clock_session.tcl
 
 # Worst slew at any register or macro clock pin
 set worst 0.0

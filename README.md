@@ -25,7 +25,7 @@ its commit, its runs and its known limits.
 Release 1.3 is not declared yet. Main carries its flow: the clock tree's
 early leaves are delayed into one window, the scan chains are reordered by
 clock-tree leaf once the tree is built, hold is repaired with the platform's
-hold cells, and the ECO stage trims the `aclk` tree's lead. From a clean
+hold cells, and the ECO stage trims how far the `aclk` tree runs ahead of `clk`. From a clean
 checkout of commit 0d8590b with an empty `build/`, `make signoff` (run
 `clock_run`) ends `SIGNOFF PASS` and `SIGNOFF CHECKS PASS` and meets every
 release-1.3 target below but the shift-mode skew (46.3 ps against 45.5).
@@ -172,7 +172,7 @@ figure before and after.
   picture and the integration notes renewed from that run.
 - Shift-mode skew: run `clock_run` read 46.3 ps at SS against 45.5, the
   41 `aclk` registers 28.9 ps after the core registers' mean. The ECO
-  stage now trims the `aclk` lead to 18 ps, and run `aclk_trim` read
+  stage now trims the `aclk` advance to 18 ps, and run `aclk_trim` read
   38.3 ps with it, but that run reran only the ECO stage on `clock_run`'s
   databases. A clean `make signoff` of d850b31 (run `clock_clean`)
   reached the end of its ECO stage with the same clock figures (`clk` and
