@@ -229,6 +229,7 @@ from the committed files.
 
 The RTL is that of commit 6002aa4. `doc/release.rst` (section *Commits
 and runs*) lists the commit and the runs of every release. Figures of main
-come from run `clock_run` at commit 0d8590b; later commits change the ECO
-stage's `aclk` trim (run `aclk_trim`), the cell report's sorting and the
-documents.
+come from run `clock_run` at commit 0d8590b; later commits add the ECO
+stage's `aclk` trim (run `aclk_trim`, commit d850b31; its setting was
+renamed `ACLK_ECO_ADVANCE` in a0aff08 with no other change), the cell
+report's sorting, the clock-sink and hold-trace reports and the documents.
