@@ -34,11 +34,14 @@ clock-sinks: $(B)/11_eco.odb
 	done; done
 	TRACE_OUT=$(REPORTS_DIR)/hold_trace.csv $(OPENROAD) -log $(REPORTS_DIR)/hold_trace.log scripts/trace_hold.tcl
 
-# Clock network power at peak load, from the sign-off run's per-instance power
+# Clock network power at peak load, from the sign-off run's per-instance power.
+# The run is named by RUN when it is given on the command line, else by the
+# checkout's folder.
 SIGNOFF_OUT ?= build/signoff/hendaye_tcd
+CLOCK_POWER_RUN = $(if $(filter command line,$(origin RUN)),$(RUN),$(notdir $(abspath $(B)/../..)))
 clock-power:
 	mkdir -p $(REPORTS_DIR)
-	python3 scripts/clock_power.py --signoff $(SIGNOFF_OUT) --run $(notdir $(abspath $(B)/../..)) \
+	python3 scripts/clock_power.py --signoff $(SIGNOFF_OUT) --run $(CLOCK_POWER_RUN) \
 	  --out $(REPORTS_DIR)/clock_power.csv
 
 # Worst slacks with the clock pins driven by stronger buffers than the
