@@ -356,7 +356,8 @@ The rows below give its findings and what the flow now does.
      - Each cell is inserted in front of the leaf's original loads, which
        chains them, and the tree stage stops when the count of
        ``leaf_delay`` cells differs from the count asked for.
-     - Tree-stage log of run ``clock_run`` (68 asked, 68 placed).
+     - Tree-stage logs of runs ``clock_run`` and ``release_1_3`` (62 asked
+       and 62 placed in each).
    * - DR-28
      - Nothing measured the leaves after the last round and the final
        clock slew repair, which can upsize a delay cell and shorten it.

@@ -10,11 +10,10 @@ traversal unit's node-return bus crosses the block from west to east in two
 cycles.
 
 Unless a figure names another run, the figures below come from run
-``release11_clean``, the sign-off of release 1.1 (*Release notes*). Where a
-figure comes from run ``release3`` (release 1.0), release 1.1 repeats it:
-the two layouts differ only in the cells that the ECO stage swapped to SLVT
-of the same size (967 SLVT cells against 820), with the same placement and
-wires.
+``release_1_3``, the sign-off of release 1.3 (*Release notes*). Release 1.3
+keeps the outline, pins, macro placement, power grid and cell placement of
+releases 1.0 and 1.1, and has a new clock tree, hold repair and routing, so
+its clock insertion delays, models and power differ from theirs.
 
 Placement
 ---------
@@ -69,20 +68,22 @@ delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 side of every interface and the constraints' port budgets, and compares the
 boundary slack with the flat block's at each corner.
 
-The comparison of run ``release11_clean``, worst boundary slack in ps, the
+The comparison of run ``release_1_3``, worst boundary slack in ps, the
 flat block first and the model after it, at SS:
 
 =================== ======== ================= =================
 Interface           Side     Setup             Hold
 =================== ======== ================= =================
-Request and L1      in       62.5 / 62.5       12.4 / 12.4
-Request and L1      out      124.1 / 122.6     137.3 / 138.6
-Passing bus         in       181.0 / 181.0     13.3 / 13.3
-Passing bus         out      171.7 / 169.7     133.1 / 134.4
-Tester              in       57.9 / 57.9       21.6 / 21.6
-Tester              out      127.2 / 125.5     75.4 / 76.5
-AXI4-Lite           in       361.5 / 361.5     28.8 / 28.8
-AXI4-Lite           out      736.8 / 735.2     83.1 / 84.2
+Request and L1      in       84.1 / 84.1       12.7 / 12.7
+Request and L1      out      83.8 / 82.3       131.6 / 132.8
+Passing bus         in       159.4 / 159.4     58.9 / 58.9
+Passing bus         out      165.6 / 163.6     133.5 / 134.7
+Tester              in       68.4 / 68.4       31.8 / 31.8
+Tester              out      83.6 / 81.9       74.2 / 75.4
+AXI4-Lite           in       364.2 / 364.2     26.5 / 26.5
+AXI4-Lite           out      734.2 / 732.6     82.6 / 83.7
+Scan ports          in       no setup path     7.0 / 7.0
+Scan ports          out      no setup path     84.8 / 86.1
 =================== ======== ================= =================
 
 At TT and FF, and in ``shift``, the model is within 2 ps of the flat
@@ -131,17 +132,19 @@ between them have no synchronizer. The block's constraints assume that the
 rising edges of the two clocks are aligned at the pins. Any skew that you add
 between the two pins comes out of the slack of the paths between the two
 clocks. Inside the block the ``aclk`` tree is delayed at its root so that its
-mean insertion follows the ``clk`` tree's within 30 ps at the slow corner. The
-constraints use 27 ps setup and 8 ps hold uncertainty on each clock.
+mean insertion is within 30 ps of the ``clk`` tree's at the slow corner: it
+runs 19.5 ps ahead of ``clk`` at SS, so that in ``shift``, where the scan clock
+reaches the ``aclk`` root later, the ``aclk`` registers stay inside the spread
+of the others. The constraints use 27 ps setup and 8 ps hold uncertainty on
+each clock.
 
 The constraints drive each clock pin with a ``BUFx2_ASAP7_75t_R`` (146 ps
 transition at the ``clk`` pin at SS). ``make clock-drive`` times the layout
 again with stronger drivers on ``clk`` and ``aclk``, in one session at SS
-and FF (``runs/clock_drive.csv``, run ``release11_clean``): the worst hold
-inside the block stays at +4.2 ps at FF, and the worst setup at SS, which
-starts at inputs, rises from +16.6 ps with ``BUFx2`` (sign-off's session
-reads +16.5) to +20.3 with ``BUFx4``, +23.2 with ``BUFx12f`` and +23.8 ps
-with ``BUFx24``.
+and FF (``runs/clock_drive.csv``, run ``release_1_3``): the worst setup at
+SS stays at +20.4 ps, since it no longer starts at an input, and the worst
+hold inside the block at FF moves from +2.5 ps with ``BUFx2`` to +2.4 with
+``BUFx4`` and +2.3 with ``BUFx12f`` and ``BUFx24``.
 
 Your chip's clock tree must balance these insertion delays, from the pin to
 the registers' clock pins, measured on the routed, extracted block
@@ -150,16 +153,18 @@ the registers' clock pins, measured on the routed, extracted block
 =========== ============== =========================== =========================== ===========================
 Mode        Clock          SS mean (min to max)        TT mean (min to max)        FF mean (min to max)
 =========== ============== =========================== =========================== ===========================
-``func``    ``clk``        391.4 ps (333.7 to 417.9)   287.0 ps (243.7 to 313.4)   229.1 ps (194.3 to 255.7)
-``func``    ``aclk``       406.2 ps (405.3 to 407.0)   296.9 ps (296.1 to 297.8)   232.1 ps (231.2 to 233.0)
-``shift``   ``scan_clk``   435.0 ps (377.2 to 476.5)   321.3 ps (277.9 to 347.7)   259.4 ps (224.5 to 286.0)
+``func``    ``clk``        392.9 ps (376.2 to 414.6)   288.4 ps (273.0 to 311.4)   230.5 ps (215.5 to 254.5)
+``func``    ``aclk``       373.4 ps (372.6 to 374.3)   274.5 ps (273.7 to 275.4)   216.5 ps (215.6 to 217.4)
+``shift``   ``scan_clk``   418.6 ps (401.9 to 440.3)   308.2 ps (292.8 to 331.2)   247.7 ps (232.8 to 271.7)
 =========== ============== =========================== =========================== ===========================
 
-The ranges include the SRAM clock pins, which the tree clocks before the
-registers on purpose (*Hendaye-TCD specification*, section *Clocks and
-modes*). The port budgets count from the mean over the port registers,
-which sign-off reads as 391.4 ps (``clk``) and 406.2 ps (``aclk``) at SS,
-287.0 and 296.9 ps at TT, and 229.1 and 232.1 ps at FF.
+The ranges include the SRAM clock pins. The tree clocks each SRAM a little
+before the registers that send to it, inside the registers' spread
+(*Hendaye-TCD specification*, section *Clocks and modes*), and the spread
+of each clock at each corner is within 5% of the ``clk`` period (45.5 ps).
+The port budgets count from the mean clock arrival, which sign-off reads as
+392.9 ps (``clk``) and 373.4 ps (``aclk``) at SS, 288.4 and 274.5 ps at TT,
+and 230.5 and 216.5 ps at FF.
 
 Resets
 ------
@@ -295,16 +300,16 @@ The specification counts each ``fakeram_256x128`` at 4 mW and each
 window each cache bank is enabled in 99.4% of cycles (92.2% of cycles
 write), and each vertex-store macro reads in every cycle and writes in
 41.6%, so the full figure applies. Budget your chip's power with this split
-(run ``release11_clean``, SRAM figures are estimates):
+(run ``release_1_3``, SRAM figures are estimates):
 
 =============================================== ========================
 Share of peak-load power                        Power
 =============================================== ========================
-Standard cells, passing bus excluded            38.62 mW (56.8%)
-SRAM macros, 4 x 4 mW and 3 x 2 mW              22.00 mW (32.3%)
-Passing bus (4,621 cells: registers,            7.39 mW (10.9%)
-repeaters and their clock)
-Total                                           68.02 mW
+Standard cells, passing bus excluded            38.29 mW (56.9%)
+SRAM macros, 4 x 4 mW and 3 x 2 mW              22.00 mW (32.7%)
+Passing bus (4,036 cells: registers,            7.02 mW (10.4%)
+repeaters, hold buffers and their clock)
+Total                                           67.31 mW
 =============================================== ========================
 
 The sign-off run adds the specification's figure to each macro's own
@@ -320,8 +325,8 @@ Macro                  Instances View, each       Added, each      Sign-off, all
 All seven                        30.56 mW         22.00 mW         52.56 mW
 ====================== ========= ================ ================ ================
 
-With the SRAMs at 52.56 mW the sign-off total is 98.57 mW (cells 38.62 mW,
-passing bus 7.39 mW). ``make signoff-checks`` prints both splits and each
+With the SRAMs at 52.56 mW the sign-off total is 97.87 mW (cells 38.29 mW,
+passing bus 7.02 mW). ``make signoff-checks`` prints both splits and each
 macro's share, and fails when the power table lacks a macro or the parts do
 not add up to the run's total.
 
@@ -329,7 +334,7 @@ The limit is 3% per rail at 1.25 times peak-load power, which is 2.4% at peak
 load because static drop is linear in current. At the typical supply of
 0.70 V that is 16.8 mV at peak load and 21 mV at 1.25 times peak load. The
 grid is signed off on these figures, measured at the sign-off total of
-98.57 mW. That load is 30.56 mW above the specification's count, all of it
+97.87 mW. That load is 30.56 mW above the specification's count, all of it
 drawn at the seven macros, so the drops are conservative for the peak load
 that the specification defines:
 
@@ -337,7 +342,7 @@ that the specification defines:
 Rail       Limit at peak load      Drop at peak load       Drop at 1.25 times
 ========== ======================= ======================= =======================
 VDD        16.8 mV (2.4%)          14.2 mV (2.03%)         17.8 mV (2.54%)
-VSS        16.8 mV (2.4%)          15.2 mV (2.18%)         19.0 mV (2.72%)
+VSS        16.8 mV (2.4%)          15.2 mV (2.17%)         19.0 mV (2.71%)
 ========== ======================= ======================= =======================
 
 The block's drop is measured from the bump pads down. The drops of the

@@ -7,6 +7,7 @@ Commits and runs
 =========== ========= ==================================== ====================
 Release     Commit    Sign-off runs                        Layout
 =========== ========= ==================================== ====================
+1.3         this      ``release_1_3``, end to end          its own
 1.2.1       549747e   ``release_1_2_1``, bench of d0394d7  release 1.1's
 1.2         b8a7825   ``release_1_2``, bench of 6c0357e    release 1.1's
 1.1         01ea368   ``release11_clean``, flow of         its own
@@ -19,8 +20,12 @@ Every sign-off run above ends ``SIGNOFF PASS`` with the sign-off limits
 compared. The end-to-end runs built every stage and the views from a clean
 checkout with an empty ``build/``, at 7 threads (detailed routing on 4): 2 h
 0 min for release 1.0 and 1 h 58 min for release 1.1, on a machine shared
-by the two runs. Release 1.0's run rebuilt every database of ``release3``
-byte for byte but the global route's (same guides, different bytes) and
+by the two runs, and 2 h 16 min for release 1.3 (``make signoff``, views
+included), followed by 26 min 35 s for ``signoff run --release``. Run
+``release_1_3`` built commit d1d6727; the release commit adds only the
+records of that run, the documents and the run name of ``make
+clock-power``, none of them an input of a stage or a view. Release 1.0's
+run rebuilt every database of ``release3`` byte for byte but the global route's (same guides, different bytes) and
 repeated every figure but the mutants' control score (19 of 20 against 18).
 Commit dab833f, after release 1.1, changed only the timing reports of the
 route and final stages, and run ``release12_clean`` built it end to end with
@@ -32,6 +37,63 @@ tasks; in run ``bench_tasks`` every bench log equals ``arb_default``'s but
 for wall times and the line of ``$finish``, and coverage and the mutant
 scores are those of the sign-off runs. CI passed on clean clones of 549747e
 (8 min 16 s) and 8680a05 (8 min 43 s) with an empty home folder.
+
+Release 1.3
+-----------
+
+Release 1.3 takes back the power and area that release 1.1's clock tree and
+hold repair cost, with the same RTL, constraints, floorplan, grid, pins and
+cell placement, and the testbench of release 1.2.1, locked. The clock tree,
+the scan order, the hold repair, the routing and the views are new
+(``runs/clock_recovery.rst`` gives the causes and the fixes):
+
+- The clock tree's early leaves get delay buffers at the tree stage, so
+  that every ``clk`` leaf arrives within a 44 ps window on estimates at SS;
+  an SRAM's own buffer is brought only just into it, so that the SRAM stays
+  a little before the registers that send to it.
+- The scan chains are put in clock-tree order once the tree is built, each
+  keeping its first and last flop and its lockup latch.
+- Hold is repaired with the platform's hold cells (``HB1xp67`` to
+  ``HB4xp67``), chosen by delay per area, and then with plain buffers where
+  the hold cells' delay at SS would break setup.
+- The ``aclk`` tree runs ahead of ``clk`` (``ACLK_LEAD``), and the ECO stage
+  trims that advance on the extracted layout to ``ACLK_ECO_ADVANCE``
+  (18 ps) by swapping its delay buffers to SLVT, which keeps the ``aclk``
+  registers inside the core's spread in ``shift``.
+- The hand-off views rebuild by content, as the flow's stages do.
+
+Run ``release_1_3`` built it end to end from a clean checkout with an empty
+``build/``: ``make signoff SIGNOFF_ARGS=--record`` ends ``SIGNOFF PASS``,
+``SIGNOFF CHECKS PASS`` and ``CHECK VIEWS PASS``, and ``signoff run
+signoff/hendaye_tcd.toml --release`` on the same build ends ``SIGNOFF
+PASS`` (run record *Run release_1_3*). The README names the commit of the
+release.
+
+=========================================== ===============================
+Figure                                      Release 1.3 (release 1.1)
+=========================================== ===============================
+``clk`` skew, ``func``, SS / TT / FF        38.3 / 38.4 / 39.0 ps (84.1 /
+                                            69.8 / 61.5)
+``scan_clk`` skew, ``shift``, SS / TT / FF  38.3 / 38.4 / 39.0 ps (99.4 /
+                                            69.8 / 61.5)
+``clk`` insertion at SS, min to max (mean)  376.2 to 414.6 (392.9) ps
+                                            (333.7 to 417.9, 391.4)
+``aclk`` mean against ``clk`` at SS         19.5 ps before (14.8 after)
+Hold buffers, area                          2,215, 222.0 um2 (5,574,
+                                            406.3 um2)
+Placed cells                                71,502 (74,747)
+Clock network power at peak load            14.11 mW (13.93)
+Peak-load power, SRAMs as specified         67.31 mW (68.02)
+Peak-load power as signed off               97.87 mW (98.57)
+Setup slack, SS / TT / FF (``func``)        +20.4 / +139.5 / +198.2 ps
+                                            (+16.5 / +122.5 / +176.4)
+Hold slack, worst (FF, both modes)          +2.5 ps (+4.2)
+Port registers against their mean (SS)      18.4 ps (16.6), limit 45.5 ps
+Clock-pin slew, SS / TT                     49.3 / 39.6 ps (49.2 / 46.2),
+                                            limit 60 ps at TT
+Static IR drop at peak, VDD / VSS           2.03% / 2.17% (2.03% / 2.18%)
+SLVT cells                                  836 (967)
+=========================================== ===============================
 
 Release 1.2.1
 -------------
@@ -199,7 +261,21 @@ Coverage, mutants                           99.6% / 99.3%, 26 of 30
 Open items
 ----------
 
-``signoff/pending`` is empty, for both releases. In both, the route and
+``signoff/pending`` is empty for every release. Release 1.3 meets each of
+its targets; what it leaves open:
+
+- The seven latest leaves of the ``clk`` tree, a branch of the cache on long
+  leaf nets, set the top of the leaf window. Four attempts to bring them
+  forward failed on estimates (``runs/clock_recovery.rst``, section *What
+  was tried and dropped*).
+- The write path into the cache SRAMs holds about half the hold buffers
+  (1,023 of 2,215), against the SRAMs' 50 ps hold time, and the report of
+  hold buffers by group leaves 331 of them on no functional path, since
+  its search stops at eight paths to an endpoint.
+- The ECO stage takes about 23 min, against 4 in release 1.1: its
+  incremental route clears a dozen violations after pin access.
+
+In releases 1.0 and 1.1, the route and
 final stages read the constraints before the SPEF, so the input paths of
 their timing reports read up to 16 ps better than sign-off; their
 databases do not depend on it. Commit dab833f, after release 1.1, reads

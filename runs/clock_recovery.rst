@@ -150,7 +150,8 @@ for byte).
   delay buffers (``BUFx2`` or ``BUFx4``, chosen for the gap to the window's
   middle); an SRAM's own buffer is brought only just into the window, so it
   stays a little before its senders. 57 leaves were early in the first
-  round, and 68 delay buffers went in. The SRAM banks 2 and 3 are among them.
+  round, and 62 delay buffers went in (runs ``clock_run`` and
+  ``release_1_3``). The SRAM banks 2 and 3 are among them.
 * *aclk.* ``ACLK_LEAD`` is 68 ps, from the routed offsets above, for
   ``aclk`` about 12 ps before ``clk`` in the functional mode and about as
   much after it in shift. Run ``clock_run`` read 8.0 ps before and 28.9 ps
@@ -204,6 +205,9 @@ Run              Commit    What it ran
                            reports``, ``make pictures``, ``make clock-power``
 ``aclk_trim``    d850b31   the ECO stage again and ``make signoff``
 ``clock_clean``  d850b31   ``make signoff``, stopped in sign-off
+``release_1_3``  d1d6727   ``make signoff SIGNOFF_ARGS=--record``, ``signoff
+                           run --release``, ``make reports pictures
+                           clock-drive clock-sinks``, ``make clock-power``
 ================ ========= ================================================
 
 ``clock_trial`` and ``clock_run`` end ``SIGNOFF PASS`` (28 passed, the
@@ -218,7 +222,13 @@ violations to clear after its pin access.
 The reports of ``clock_run`` are in ``runs/clock_run/`` (clock skew per
 mode and corner, hold buffers by group, cells by stage, SRAM clocks, clock
 power with release 1.2.1's beside it, and the layout by unit), and the
-clock report of ``aclk_trim`` in ``runs/aclk_trim/``. The layout of
+clock report of ``aclk_trim`` in ``runs/aclk_trim/``. The reports of
+``release_1_3``, the release, are in ``runs/`` itself (``clocks.csv``,
+``hold_groups.csv``, ``cells.csv``, ``sram_clocks.csv``,
+``clock_power.csv``, ``clock_drive.csv`` and the layout pictures); its
+ECO database is ``aclk_trim``'s byte for byte, and the clock, hold, cell,
+SRAM clock and clock-drive reports and the pictures of the two builds are
+the same files. The layout of
 ``clock_run`` has release 1.1's placement, so its picture differs from
 ``runs/layout_units.png`` only in the tree and the hold cells.
 
@@ -226,21 +236,29 @@ Before and after
 ----------------
 
 Release 1.1 is run ``release11_clean`` (its hold groups as the new
-``scripts/report_hold.tcl`` reads them, on the same layout). Release 1.3's
-column is run ``clock_run``. Skew is the spread of the rising-edge arrival
+``scripts/report_hold.tcl`` reads them, on the same layout). Release 1.3 is
+run ``release_1_3``, the clean build of the release (``runs/release.rst``,
+section *Run release_1_3*). Skew is the spread of the rising-edge arrival
 over every register and SRAM clock pin of the clock, from
-``scripts/report_clocks.tcl``, one corner a session.
+``scripts/report_clocks.tcl``, one corner a session; insertion is given as
+min to max (mean), in ps.
 
 =============================================== ======================== ========================
-Figure                                          Release 1.1              ``clock_run``
+Figure                                          Release 1.1              Release 1.3
 =============================================== ======================== ========================
 ``clk`` skew, ``func``, SS / TT / FF            84.1 / 69.8 / 61.5 ps    38.3 / 38.4 / 39.0 ps
-``clk`` insertion at SS, min to max (mean)      333.7 to 417.9 (391.4)   376.2 to 414.6 (392.9)
+``clk`` insertion at SS                         333.7 to 417.9 (391.4)   376.2 to 414.6 (392.9)
 ``clk`` insertion at TT                         243.7 to 313.4 (287.0)   273.0 to 311.4 (288.4)
 ``clk`` insertion at FF                         194.3 to 255.7 (229.1)   215.5 to 254.5 (230.5)
-``aclk`` mean at SS, against ``clk``            406.2 (+14.8)            384.9 (-8.0)
-``scan_clk`` skew, ``shift``, SS / TT / FF      99.4 / 69.8 / 61.5 ps    46.3 / 38.4 / 39.0 ps
-``scan_clk`` insertion at SS (mean)             377.2 to 476.5 (435.0)   401.9 to 448.3 (418.7)
+``aclk`` skew, ``func``, SS / TT / FF           1.7 / 1.7 / 1.7 ps       1.7 / 1.7 / 1.8 ps
+``aclk`` insertion at SS                        405.3 to 407.0 (406.2)   372.6 to 374.3 (373.4)
+``aclk`` insertion at TT                        296.1 to 297.8 (296.9)   273.7 to 275.4 (274.5)
+``aclk`` insertion at FF                        231.2 to 233.0 (232.1)   215.6 to 217.4 (216.5)
+``aclk`` mean against ``clk`` at SS             14.8 after               19.5 before
+``scan_clk`` skew, ``shift``, SS / TT / FF      99.4 / 69.8 / 61.5 ps    38.3 / 38.4 / 39.0 ps
+``scan_clk`` insertion at SS                    377.2 to 476.5 (435.0)   401.9 to 440.3 (418.6)
+``scan_clk`` insertion at TT                    277.9 to 347.7 (321.3)   292.8 to 331.2 (308.2)
+``scan_clk`` insertion at FF                    224.5 to 286.0 (259.4)   232.8 to 271.7 (247.7)
 Hold buffers, area                              5,574, 406.3 um2         2,215, 222.0 um2
 Register to SRAM input                          1,610, 117.4 um2         697, 67.1 um2
 Scan hop                                        1,436, 104.7 um2         56, 5.7 um2
@@ -254,21 +272,24 @@ Clock network power at peak load                13.93 mW                 14.11 m
 Flops and latches at peak load                  19.86 mW                 19.93 mW
 Peak-load power, SRAMs as specified             68.02 mW                 67.31 mW
 Peak-load power as signed off                   98.57 mW                 97.87 mW
-Setup WNS, SS / TT / FF                         +16.5 / +122.5 / +176.4  +20.4 / +139.5 / +198.2
+Setup WNS, ``func`` SS / TT / FF                +16.5 / +122.5 / +176.4  +20.4 / +139.5 / +198.2
 Hold WNS, ``func`` SS / TT / FF                 +16.7 / +12.0 / +4.2     +24.0 / +16.0 / +2.5
-Hold WNS, ``shift`` SS / TT / FF                +7.1 / +6.8 / +4.2       +7.9 / +5.8 / +2.5
+Setup WNS, ``shift`` SS / TT / FF               +2,350 / +2,382 / +2,391 +2,304 / +2,357 / +2,382
+Hold WNS, ``shift`` SS / TT / FF                +7.1 / +6.8 / +4.2       +19.7 / +13.3 / +2.5
 Port registers against their mean (SS)          16.6 ps                  18.4 ps
 Worst clock-pin slew, SS / TT                   49.2 / 46.2 ps           49.3 / 39.6 ps
 IR drop at peak, VDD / VSS                      2.03% / 2.18%            2.03% / 2.17%
-SLVT cells                                      967                      833
-Flow, synthesis to ECO                          1 h 17 min               1 h 36 min
+SLVT cells                                      967                      836
+Flow, synthesis to ECO                          1 h 17 min               1 h 35 min
+``make signoff``, views included                1 h 58 min, shared       2 h 16 min
 =============================================== ======================== ========================
 
 The clock power is sign-off's per-instance power at peak load (``make
 clock-power``): the tree's buffers with their nets, which hold the
 registers' clock-pin loads, the two clock gates and the two clock muxes.
 The flops' own power, most of it clocked, is the next row. The 60 more tree
-buffers (mostly the 68 leaf delay buffers) cost 0.18 mW, and the hold
+buffers (62 leaf delay buffers, and two fewer elsewhere in the tree) cost
+0.18 mW, and the hold
 buffers draw 0.80 mW against 1.64 mW.
 
 The 331 buffers on no functional path are not reached by the report's
@@ -277,9 +298,21 @@ loads and back to its source (``make clock-sinks``), 1,023 hold buffers of ``clo
 SRAMs, on the two legs of each data bit's mux and after it, so these 331
 belong with the register-to-SRAM group.
 
-Sign-off's own ``clock_skew_ns``, which compares the clocks of launch and
-capture register pairs, read 68.4 ps for release 1.1 and 65.5 ps for
-``clock_run``; its port skew read 41.5 and 29.6 ps.
+Skew here is the rising edge at every register and SRAM clock pin. The
+flow's clock report (``build/flow/reports/*.clock.rpt``) and ``make
+check-clock-insertion`` count each register at its active edge and leave
+the SRAMs out. Four lockup latches (``scan_lockup_*``) open on the falling
+edge of ``clk``, which reaches them 25 to 31 ps after the rising edge at
+SS, as it reaches every other pin about 30 ps after its rising edge. Counted
+that way, the ``clk`` registers of ``release_1_3`` (read on the build of
+``aclk_trim``, whose ECO database ``release_1_3`` rebuilt byte for byte,
+with a SPEF that differs only in its date line) lie at 376.2 to 441.7 ps, the
+latest being ``scan_lockup_10_1``, against 376.2 to 414.6 ps on the rising
+edge; those of release 1.1 lie at 364.7 to 417.9 ps, the latches inside.
+Sign-off's own ``clock_skew_ns`` read 68.4 ps for release 1.1 and 65.5 ps
+for ``clock_run`` and ``release_1_3``; its port skew read 41.5 and 29.6
+ps. The 65.5 ps equal the active-edge spread above, but release 1.1's
+68.4 do not (53.2 ps), and this record does not derive sign-off's figure.
 
 Shift skew
 ----------

@@ -118,9 +118,10 @@ Runs                                        Numbers 106 to 109                  
 ``m1`` again, ``h0a``, ``release11_clean``  counter increment, counter reset, aligner,  19 of 20
                                             AXI read data
 ``m1``, ``m_default``, ``ecofix``,          aligner, AXI read data, counter carry at    18 of 20
-``release_1_2``                             bit 28 (survives), output FIFO
-``h0b``, ``release12_clean``                aligner, AXI read data, output FIFO,        18 of 20
-                                            decoder ``request_open`` (survives)
+``release_1_2``, ``release_1_3``            bit 28 (survives), output FIFO
+(``--record``)
+``h0b``, ``release12_clean``,               aligner, AXI read data, output FIFO,        18 of 20
+``release_1_3`` (``--release``)             decoder ``request_open`` (survives)
 =========================================== =========================================== =========
 
 Three runs of the second draw gave the same list each time. The bench

@@ -455,3 +455,126 @@ project's own) passes. Each of its twelve bench logs equals
 branches, and the mutants give 27 of 30 and 18 of 20 (survivors 9, 19, 27,
 97 and 108: the draw that holds the bit-28 carry, as in both sign-off runs
 of ``release_1_2_1``).
+
+Run release_1_3
+---------------
+
+Run ``release_1_3`` is the end-to-end build of release 1.3: a clean clone
+of commit d1d6727, beside the project's own checkout so that the sign-off
+limits are compared, with an empty ``build/``, on this machine (15 cores,
+47 GB) with every stage on 7 threads and detailed routing on 4. In its first
+hour, report and diagnosis sessions on the builds of ``aclk_trim`` and of
+release 1.1 shared the machine; the reports of ``release_1_3`` ran beside
+its ``--release`` run. ``make clock-power`` ran from the release commit's
+Makefile on a copy of the ``--record`` run's folder, taken before the
+``--release`` run emptied it::
+
+   make signoff SIGNOFF_ARGS=--record RUN=release_1_3          8,168 s
+   signoff run signoff/hendaye_tcd.toml --release -j 7         1,595 s
+   make reports pictures clock-drive clock-sinks               704 s
+   make clock-power RUN=release_1_3                            under 10 s
+   make signoff-checks                                         218 s
+   make views-selftest checks-selftest                         360 s
+
+It ran from 12:47:55 to 15:04:03 UTC, 8,168 s (2 h 16 min 8 s), with a
+peak of 15.5 GB in detailed routing.
+
+================== ======== ==========================================
+Stage              Time     Note
+================== ======== ==========================================
+Synthesis          72 s
+Floorplan          14 s
+Power grid         13 s
+Global placement   371 s    timing-driven
+Repair             360 s
+Detailed place     28 s     database equal to release 1.1's
+Clock tree         464 s    62 leaf delay buffers, scan order, hold
+                            repair with the hold cells
+Global route       429 s
+Detailed route     2,417 s  4 threads, 0 violations
+Final              132 s
+ECO                1,384 s  386 cells swapped, 3 ``aclk`` delay
+                            buffers to SLVT, routed hold repair
+Sign-off, checks,  2,484 s  sign-off's last check at 1,377 s; the views
+views                       from 14:49:42 on, 861 s
+================== ======== ==========================================
+
+``make signoff`` ran ``signoff run --record`` (``SIGNOFF PASS hendaye_tcd: 28 passed``, the record written), ``make
+signoff-checks`` (``SIGNOFF CHECKS PASS``) and the views with their checks
+(``CHECK VIEWS PASS``). The release run then ended ``SIGNOFF PASS hendaye_tcd: 29 passed``, its record
+check comparing every figure with the new ``runs/signoff.csv``.
+
+Every stage to the detailed placement rebuilt release 1.1's databases
+(the ``6_place`` database has the same checksum as ``release11_clean``'s),
+and the detailed route database is ``clock_run``'s byte for byte. The ECO
+database is ``aclk_trim``'s byte for byte, and the extracted SPEF differs
+from that run's only in its date line, so the clock, hold, cell, SRAM
+clock and clock-drive reports and the pictures equal ``aclk_trim``'s
+(``runs/clock_recovery.rst``). The flow's timing lines of every stage equal
+``clock_clean``'s, run times aside.
+
+Both sign-off runs give 27 of 30 mutants and 18 of 20 in control. The
+``--record`` run drew the control list that holds the bit-28 carry
+(survivors 9, 19, 27, 97 and 108), the ``--release`` run the one that holds
+the decoder's ``request_open`` (survivors 9, 19, 27, 97 and 109); each is
+traced in ``runs/mutants.rst``. Coverage is 99.6% of lines and 99.3% of
+branches in both.
+
+The hand-off views were built from that layout (``runs/release_manifest.csv``)
+and every timing model is within 2.0 ps of the flat block, at every corner
+in both modes. The figures before and after are in
+``runs/clock_recovery.rst``, section *Before and after*.
+
+The tool lines behind each step of the clock recovery, from the run's log
+(the global route's 31 and the ECO stage's 6 hold buffers aside)::
+
+   cts: 10 SRAM clock pins taken off the tree
+   cts: leaf round 1, 1224 leaves from 394.1 to 484.5 ps, 57 more than 44 ps early
+   cts: leaf round 3, 1224 leaves from 439.4 to 483.3 ps, 0 more than 44 ps early
+   cts: 62 leaf delay buffers
+   cts: leaves from 439.4 to 483.3 ps after the slew repair, 43.8 ps apart
+   cts: aclk delayed by 11 buffers, clk minus aclk insertion at SS 70.3 ps
+   scan order: 5839 scan inputs moved, 5 buffers left without loads removed, hops between leaves 6010 before and 2149 after
+   flow: 7_cts_setup: FF WNS 186.3 ps, TNS 0.0 ps, hold WNS -46.5 ps, hold TNS -17267.8 ps
+   [INFO RSZ-0046] Found 1436 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1349 hold buffers.
+   flow: 7_1_cts: WNS 0.3 ps, TNS 0.0 ps, hold -0.2 ps, 379 s
+   flow: 7_2_shift_before: FF WNS 2366.6 ps, TNS 0.0 ps, hold WNS -4.8 ps, hold TNS -503.5 ps
+   [INFO RSZ-0046] Found 774 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 706 hold buffers.
+   flow: 8_2_repaired: WNS 0.0 ps, TNS 0.0 ps, hold 10.0 ps, 383 s
+   flow: 9_route: WNS -3.2 ps, TNS -3.2 ps, hold -2.3 ps, 2413 s
+   eco: setup round 1, 382 cells to SLVT, WNS 20.4 ps
+   eco: 3 aclk delay buffers to SLVT, clk minus aclk at SS 19.5 ps
+   flow: 11_eco: WNS 20.4 ps, TNS 0.0 ps, hold 2.5 ps, 1287 s
+   clock_insertion: aclk minus clk -19.5 ps, limit 30 ps
+   check_floorplan: slvt share             PASS  836 of 71502 cells, 1.2%
+   power_ir: peak-load power with the SRAMs at the specification's figure: 67.31 mW
+   clock power: clock network 14.108 mW, flops and latches 19.930 mW
+
+What failed or went unchecked:
+
+- Nothing failed. Every sign-off check, the project's checks, the views'
+  checks and both self-tests passed.
+- The SRAMs have typical-only views, so their timing at SS and FF (10%
+  derate), their power and the IR drop at their pins are estimates.
+- The skew targets are read on the rising edge at every register and SRAM
+  clock pin. At each register's active edge, as the flow's clock report
+  and ``make check-clock-insertion`` count, four lockup latches reach
+  441.7 ps at SS on the falling edge, and the ``clk`` registers spread over
+  65.5 ps; no target covers that figure. Sign-off's ``clock_skew_ns``
+  (65.5 ps) was not derived here.
+- The hold report searches eight paths to an endpoint, so 331 hold buffers
+  stay on no functional path in ``runs/hold_groups.csv``; ``make
+  clock-sinks`` traces them to the write path into the cache SRAMs.
+- The model check compares the model with the flat block in one wrapper
+  and does not judge the wrapper's own slack. In ``shift`` that wrapper
+  reads hold at -3.2 to -4.6 ps on the request and L1 and the AXI inputs
+  (-24.7 ps at worst in release 1.1), on the flat block and on the model
+  alike, where sign-off reads the block's shift hold at +2.5 ps. This was
+  not looked into further.
+- The worst data slew is 317.2 ps at SS, at the output of a hold buffer
+  (``hold24086``), against Liberty's 320 ps (release 1.1: 306.9 ps). It
+  passes, with less room than before.
+- Capture through the functional paths is not signed off as a mode of its
+  own, as in every release.

@@ -60,3 +60,5 @@ clock_run,signoff,20.4,,2.5,,0,10179,71502
 aclk_trim,signoff,20.4,,2.5,,0,10179,71502
 clock_clean,eco,20.4,0.0,2.5,,,,71502
 x4,global_route,0.0,0.0,10.0,,,,71496
+release_1_3,eco,20.4,0.0,2.5,,0,,71502
+release_1_3,signoff,20.4,,2.5,,0,10179,71502

@@ -11,91 +11,86 @@ ASAP7 at 1.1 GHz as the level `hendaye_tcd`, with one decode lane
 
 ![Routed layout by unit](runs/layout_units.png)
 
-The routed layout of release 1.1 (run `release11_clean`), coloured by unit
+The routed layout of release 1.3 (run `release_1_3`), coloured by unit
 (`make pictures`, `scripts/unit_picture.py`). Registers take their unit from their names and
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.2.1 is commit 549747e.** It has release 1.1's RTL, flow and
-layout and the current testbench; `signoff run --record` (run
-`release_1_2_1`) and `signoff run --release` both end `SIGNOFF PASS` on it,
-with the sign-off limits compared. `doc/release.rst` gives every release,
-its commit, its runs and its known limits.
-
-Release 1.3 is not declared yet. Main carries its flow: the clock tree's
-early leaves are delayed into one window, the scan chains are reordered by
-clock-tree leaf once the tree is built, hold is repaired with the platform's
-hold cells, and the ECO stage trims how far the `aclk` tree runs ahead of `clk`. From a clean
-checkout of commit 0d8590b with an empty `build/`, `make signoff` (run
-`clock_run`) ends `SIGNOFF PASS` and `SIGNOFF CHECKS PASS` and meets every
-release-1.3 target below but the shift-mode skew (46.3 ps against 45.5).
-The ECO stage's trim for it (commit d850b31), run on that run's routed
-database (run `aclk_trim`), meets that one too, with `SIGNOFF PASS`. The
-causes, fixes and figures are in `runs/clock_recovery.rst`.
+**Release 1.3 is the commit that records run `release_1_3`.** It has release 1.1's RTL, constraints,
+floorplan, grid and cell placement, with a new clock tree, scan order, hold
+repair and routing, and the testbench of release 1.2.1, locked. From a
+clean checkout with an empty `build/`, `make signoff
+SIGNOFF_ARGS=--record` (run `release_1_3`) and then `signoff run
+--release` on that build both end `SIGNOFF PASS`, with the sign-off limits
+compared, and `make signoff-checks` and `make check-views` pass on the same
+layout. Every release-1.3 target below is met. `doc/release.rst` gives
+every release, its commit, its runs and its known limits, and
+`runs/clock_recovery.rst` the causes, fixes and figures of release 1.3.
 
 ## Targets and results
 
-Figures come from run `release11_clean`, the end-to-end sign-off of
-release 1.1 at commit 460720e, unless a row names another run. Runs
-`release_1_2` and `release_1_2_1` signed the same layout with the benches
-of releases 1.2 and 1.2.1 and gave the same timing, IR, power and layout
-figures
-(`runs/release.rst` gives the runs and their commits).
-Figures that rest on the SRAMs' typical-only views are estimates.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained throughput per lane | 124 to 130 cycles per cluster | 124 | bench `+test=workload` |
-| Peak-load window | at least 150 cycles | 155 cycles (6179.8 to 6319.9 ns) | bench `+test=workload` |
-| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +16.5, +122.5, +176.4 ps | `release11_clean` |
-| Hold at SS, TT, FF, both modes | slack 0 | +4.2 ps worst (FF) | `release11_clean` |
-| Shift mode at 200 MHz | closed | setup +2,350 ps, hold +4.2 ps | `release11_clean` |
-| Clock-pin slew at TT | at most 60 ps | 46.2 ps (49.2 ps at SS) | `release11_clean` |
-| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 16.6 ps | `release11_clean` |
-| aclk against clk insertion at SS | within 30 ps | aclk 14.7 ps behind | `release11_clean` (`make check-clock-insertion`) |
-| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.18% (2.72%), at the signed-off 98.57 mW | `release11_clean` |
-| Peak-load power, SRAMs as the specification counts them | reported | 68.02 mW: cells 38.62, SRAMs 22.00 (4 x 4 mW and 3 x 2 mW, each accessed in every cycle), passing bus 7.39 | `release11_clean` |
-| Peak-load power as signed off | reported | 98.57 mW: the SRAMs at 52.56, their views' 30.56 mW plus the specification's 22.00 | `release11_clean` |
-| Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 306.9 ps at SS | `release11_clean` |
-| DRC, LVS, routing | clean | clean, clean, 0 router violations | `release11_clean` |
-| Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,778 of 38,779 compare points and rests one (`u_decoder.buffer_line[0]`) on 64 random runs of 20,000 cycles; gate simulation passes | `release11_clean` |
-| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `release11_clean` |
-| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `release11_clean` (`make check-floorplan-final`) |
-| SLVT share | at most 25% of cells | 1.3% (967 of 74,747) | `release11_clean` (`make check-floorplan-final`) |
-| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release11_clean` (`make check-scan`) |
-| Placed cells | about 65,000 after synthesis plus about 15% | 74,747 (5,574 hold buffers) | `release11_clean` |
-| Hand-off views | built and checked | every view; models within 2 ps of the flat block | `release11_clean` (`make check-views`) |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release_1_2_1` |
-| Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30, 18 of 20 in both sign-off runs, which drew the bit-28 carry (19 of 20 in `arb_default`, which did not); second draw (`--seed 2`) 29 of 30, 17 of 20 | `release_1_2_1`, `arb_default`, `arb_seed2` (`runs/mutants.rst`) |
-
-This is one level, so there is no flat timing across a hierarchy to run.
+Figures come from run `release_1_3`, the end-to-end sign-off of release
+1.3 from a clean checkout with an empty `build/` (`runs/release.rst`,
+section *Run release_1_3*), unless a row names another run. Figures that
+rest on the SRAMs' typical-only views are estimates.
 
 The targets of release 1.3, on the final layout, by the project's own
 reports (`make reports`, `make clock-power`, `make signoff-checks`). Skew is
 the spread of the rising-edge arrival over every register and SRAM clock
 pin of the clock, at SS unless a corner is named.
 
-| Target | Limit | Release 1.1 (`release11_clean`) | `clock_run` (0d8590b) | `aclk_trim` (d850b31) |
-|---|---|---|---|---|
-| `clk` skew, `func`, SS (TT, FF) | at most 45.5 ps | 84.1 ps (69.8, 61.5) | 38.3 ps (38.4, 39.0) | 38.3 ps (38.4, 39.0) |
-| `scan_clk` skew, `shift`, SS (TT, FF) | at most 45.5 ps | 99.4 ps (69.8, 61.5) | 46.3 ps (38.4, 39.0), missed | 38.3 ps (38.4, 39.0) |
-| `clk` insertion at SS, min to max (mean) | reported | 333.7 to 417.9 (391.4) ps | 376.2 to 414.6 (392.9) ps | the same |
-| `aclk` mean against `clk` at SS | within 30 ps | 14.8 ps after | 8.0 ps before | 19.5 ps before |
-| Hold buffers, area | at most 2,787 | 5,574, 406.3 um2 | 2,215, 222.0 um2 | 2,215, 222.0 um2 |
-| Clock network power at peak load | reported | 13.93 mW | 14.11 mW | 14.11 mW |
-| Peak-load power, SRAMs as specified | at most 68.02 mW | 68.02 mW | 67.31 mW | 67.31 mW |
-| Placed cells | fewer than 74,747 | 74,747 | 71,502 | 71,502 |
-| Setup at SS | +16.5 ps or better | +16.5 ps | +20.4 ps | +20.4 ps |
-| Hold, every corner, both modes | met | +4.2 ps worst | +2.5 ps worst (FF) | +2.5 ps worst (FF) |
-| Port registers against their mean | within 45.5 ps | 16.6 ps | 18.4 ps | 18.4 ps |
-| Clock-pin slew at TT (SS) | at most 60 ps | 46.2 (49.2) ps | 39.6 (49.3) ps | 39.6 (49.3) ps |
-| Grid, outline, macros, die | as released | 215.352 x 154.440 um | the same placement database, byte for byte; IR drop 2.03% / 2.17% | the same |
+| Target | Limit | Release 1.1 (`release11_clean`) | Release 1.3 (`release_1_3`) |
+|---|---|---|---|
+| `clk` skew, `func`, SS (TT, FF) | at most 45.5 ps | 84.1 ps (69.8, 61.5) | 38.3 ps (38.4, 39.0) |
+| `scan_clk` skew, `shift`, SS (TT, FF) | at most 45.5 ps | 99.4 ps (69.8, 61.5) | 38.3 ps (38.4, 39.0) |
+| `clk` insertion at SS, min to max (mean) | reported | 333.7 to 417.9 (391.4) ps | 376.2 to 414.6 (392.9) ps |
+| `scan_clk` insertion at SS, min to max (mean) | reported | 377.2 to 476.5 (435.0) ps | 401.9 to 440.3 (418.6) ps |
+| `aclk` mean against `clk` at SS | within 30 ps | 14.8 ps after | 19.5 ps before |
+| Hold buffers, area | at most 2,787 | 5,574, 406.3 um2 | 2,215, 222.0 um2 |
+| Clock network power at peak load | reported | 13.93 mW | 14.11 mW |
+| Peak-load power, SRAMs as specified | at most 68.02 mW | 68.02 mW | 67.31 mW |
+| Placed cells | fewer than 74,747 | 74,747 | 71,502 |
+| Setup at SS | +16.5 ps or better | +16.5 ps | +20.4 ps |
+| Hold, every corner, both modes | met | +4.2 ps worst | +2.5 ps worst (FF) |
+| Port registers against their mean | within 45.5 ps | 16.6 ps | 18.4 ps |
+| Clock-pin slew at TT (SS) | at most 60 ps | 46.2 (49.2) ps | 39.6 (49.3) ps |
+| Grid, outline, macros, die | as released | 215.352 x 154.440 um | the same; the placement database is release 1.1's byte for byte |
 
-`clock_run` is a clean `make signoff` from an empty `build/`. `aclk_trim`
-ran the ECO stage of d850b31 again on `clock_run`'s routed database and
-then `make signoff`; both end `SIGNOFF PASS` and `SIGNOFF CHECKS PASS`.
-`runs/clock_recovery.rst` gives the hold buffers by group and every other
-figure before and after.
+`runs/clock_recovery.rst` gives the hold buffers by group, the clock power
+and every other figure before and after. The flow's clock report and `make
+check-clock-insertion` count each register at its active edge: four lockup
+latches open on the falling edge of `clk`, which arrives about 30 ps after
+the rising edge, and read that way the `clk` registers lie at 376.2 to
+441.7 ps at SS.
+
+The specification's targets:
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained throughput per lane | 124 to 130 cycles per cluster | 124 | bench `+test=workload` |
+| Peak-load window | at least 150 cycles | 155 cycles (6179.8 to 6319.9 ns) | bench `+test=workload` |
+| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +20.4, +139.5, +198.2 ps | `release_1_3` |
+| Hold at SS, TT, FF, both modes | slack 0 | +2.5 ps worst (FF) | `release_1_3` |
+| Shift mode at 200 MHz | closed | setup +2,304 ps, hold +2.5 ps | `release_1_3` |
+| Clock-pin slew at TT | at most 60 ps | 39.6 ps (49.3 ps at SS) | `release_1_3` |
+| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 18.4 ps | `release_1_3` |
+| aclk against clk insertion at SS | within 30 ps | aclk 19.5 ps ahead | `release_1_3` (`make check-clock-insertion`) |
+| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.17% (2.71%), at the signed-off 97.87 mW | `release_1_3` |
+| Peak-load power, SRAMs as the specification counts them | reported | 67.31 mW: cells 38.29, SRAMs 22.00 (4 x 4 mW and 3 x 2 mW, each accessed in every cycle), passing bus 7.02 | `release_1_3` |
+| Peak-load power as signed off | reported | 97.87 mW: the SRAMs at 52.56, their views' 30.56 mW plus the specification's 22.00 | `release_1_3` |
+| Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 317.2 ps at SS (a hold buffer's output) | `release_1_3` |
+| DRC, LVS, routing | clean | clean, clean, 0 router violations | `release_1_3` |
+| Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,778 of 38,779 compare points and rests one (`u_decoder.buffer_line[0]`) on 64 random runs of 20,000 cycles; gate simulation passes | `release_1_3` |
+| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `release_1_3` |
+| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `release_1_3` (`make check-floorplan-final`) |
+| SLVT share | at most 25% of cells | 1.2% (836 of 71,502) | `release_1_3` (`make check-floorplan-final`) |
+| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release_1_3` (`make check-scan`) |
+| Placed cells | about 65,000 after synthesis plus about 15% | 71,502 (2,215 hold buffers) | `release_1_3` |
+| Hand-off views | built and checked | every view; models within 2 ps of the flat block | `release_1_3` (`make check-views`) |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release_1_3` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in both sign-off runs; survivors 9, 19, 27, 97 and the bit-28 carry (108) in the `--record` run, `request_open` (109) in place of 108 in the `--release` run, each traced | `release_1_3` (`runs/mutants.rst`) |
+
+This is one level, so there is no flat timing across a hierarchy to run.
 
 ## What is closed
 
@@ -118,8 +113,9 @@ figure before and after.
 - The end-to-end build of each release from a clean checkout with an empty
   `build/`: `make signoff` and `make views` at 7 threads (detailed routing
   on 4), 2 h 0 min for release 1.0 (`release_clean`) and 1 h 58 min for
-  release 1.1 (`release11_clean`), both on a machine shared by the two runs
-  (`runs/release.rst`).
+  release 1.1 (`release11_clean`), both on a machine shared by the two runs,
+  and 2 h 16 min for release 1.3 (`release_1_3`), whose ECO stage takes
+  23 min (`runs/release.rst`).
 - The gap between the flow's setup and sign-off's (10 to 13.5 ps in the
   runs of release 1.0): the ECO stage picked the register that places the
   input budgets before reading the SPEF. It now reads the SPEF first, and
@@ -158,33 +154,33 @@ figure before and after.
   unchanged in 1.3 s, against about 10 min). On run `clock_run`'s build,
   with every tracked file touched, `make views` reran no stage and no view
   in 2.1 s.
-- The clock tree's skew and the hold repair, on main: causes read from
-  release 1.1's layout, fixes at the causes, and a clean `make signoff`
-  (run `clock_run`) that passes with every release-1.3 target met but
-  the shift-mode skew (`runs/clock_recovery.rst`).
+- Release 1.3, the clock tree's skew and the hold repair: causes read from
+  release 1.1's layout, fixes at the causes (leaf delay window, scan order
+  by tree leaf, hold cells chosen by delay per area, the `aclk` advance
+  trimmed in the ECO stage), and a clean `make signoff` and `signoff run
+  --release` (run `release_1_3`) that pass with every release-1.3 target
+  met (`runs/clock_recovery.rst`). The skew at SS fell from 84.1 to 38.3 ps
+  (`clk`) and from 99.4 to 38.3 ps (`scan_clk`), the hold buffers from
+  5,574 to 2,215 and the placed cells from 74,747 to 71,502; the views,
+  the manifest, the picture and the integration notes are renewed from
+  that run.
 
 ## What is open
 
 `signoff/pending` is empty: every sign-off check passes.
 
-- Release 1.3 is not declared. It needs a clean `make signoff` and a
-  `signoff run --release` of main, with the views, the manifest, the
-  picture and the integration notes renewed from that run.
-- Shift-mode skew: run `clock_run` read 46.3 ps at SS against 45.5, the
-  41 `aclk` registers 28.9 ps after the core registers' mean. The ECO
-  stage now trims the `aclk` advance to 18 ps, and run `aclk_trim` read
-  38.3 ps with it, but that run reran only the ECO stage on `clock_run`'s
-  databases. A clean `make signoff` of d850b31 (run `clock_clean`)
-  reached the end of its ECO stage with the same clock figures (`clk` and
-  `scan_clk` 38.3 ps at SS, `aclk` 19.5 ps before `clk`, flow setup
-  +20.4 ps and hold +2.5 ps) and was stopped before its sign-off ended.
 - The seven latest leaves of the clock tree, a cache branch on long nets,
   set the window's top; four attempts to bring them forward failed
   (`runs/clock_recovery.rst`, section *What was tried and dropped*).
 - The write path into the cache SRAMs now holds about half of the hold
-  buffers (1,023 of 2,215 in `clock_run`), and the hold report leaves 331
-  of them on no functional path, since its search stops at eight paths to
-  an endpoint.
+  buffers (1,023 of 2,215), and the hold report leaves 331 of them on no
+  functional path, since its search stops at eight paths to an endpoint.
+- The ECO stage takes about 23 min, against 4 in release 1.1: its
+  incremental route clears a dozen violations after pin access.
+- Sign-off's own `clock_skew_ns` reads 65.5 ps, which equals the spread of
+  the `clk` registers at their active edges (the four lockup latches at
+  their falling edge); the release-1.3 target is read on the rising edge at
+  every register and SRAM pin, as release 1.1's 84.1 ps was.
 - The mutants' control score moves between sign-off runs (18 or 19 of 20;
   the bar is 14) because sign-off's default draw holds a different control
   list in different runs of the same sources; the bench repeats exactly
@@ -229,7 +225,7 @@ from the committed files.
 
 The RTL is that of commit 6002aa4. `doc/release.rst` (section *Commits
 and runs*) lists the commit and the runs of every release. Figures of main
-come from run `clock_run` at commit 0d8590b; later commits add the ECO
-stage's `aclk` trim (run `aclk_trim`, commit d850b31; its setting was
-renamed `ACLK_ECO_ADVANCE` in a0aff08 with no other change), the cell
-report's sorting, the clock-sink and hold-trace reports and the documents.
+come from run `release_1_3`, a clean checkout of commit d1d6727, whose
+flow, constraints, RTL and bench are those of release 1.3; the release
+commit adds the records of that run, and `make clock-power` names its run
+from `RUN` when that is given.
