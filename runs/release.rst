@@ -522,7 +522,13 @@ branches in both.
 
 The hand-off views were built from that layout (``runs/release_manifest.csv``)
 and every timing model is within 2.0 ps of the flat block, at every corner
-in both modes. The figures before and after are in
+in both modes. ``make views-selftest``, run without ``RUN``, wrote
+the six SDC views again with the default run name in their header, after
+the manifest had been copied to ``runs/``. On a checkout of the release
+commit, 3d7b400, with this build, ``make eco`` reran no stage, and ``make
+views RUN=release_1_3`` rewrote only those six SDC views, whose headers
+name the commit; every other view kept the checksum of
+``runs/release_manifest.csv``. The figures before and after are in
 ``runs/clock_recovery.rst``, section *Before and after*.
 
 The tool lines behind each step of the clock recovery, from the run's log

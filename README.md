@@ -16,7 +16,7 @@ The routed layout of release 1.3 (run `release_1_3`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.3 is the commit that records run `release_1_3`.** It has release 1.1's RTL, constraints,
+**Release 1.3 is commit 3d7b400.** It has release 1.1's RTL, constraints,
 floorplan, grid and cell placement, with a new clock tree, scan order, hold
 repair and routing, and the testbench of release 1.2.1, locked. From a
 clean checkout with an empty `build/`, `make signoff
@@ -195,6 +195,10 @@ This is one level, so there is no flat timing across a hierarchy to run.
   requirements describe two with the planned two lanes.
 - The SRAMs have typical-only views (10% derate), so every SRAM figure is
   an estimate.
+- `make views-selftest` run without `RUN` writes the SDC views again with
+  the default run name in their header, since the run name is a setting of
+  those steps (seen on `release_1_3`'s build, whose manifest in `runs/`
+  was taken before); give it the `RUN` of `make views`.
 
 ## Building and testing
 
@@ -227,5 +231,7 @@ The RTL is that of commit 6002aa4. `doc/release.rst` (section *Commits
 and runs*) lists the commit and the runs of every release. Figures of main
 come from run `release_1_3`, a clean checkout of commit d1d6727, whose
 flow, constraints, RTL and bench are those of release 1.3; the release
-commit adds the records of that run, and `make clock-power` names its run
-from `RUN` when that is given.
+commit 3d7b400 adds the records of that run, and `make clock-power` names
+its run from `RUN` when that is given. On a checkout of 3d7b400 with that
+run's build, `make eco` reran no stage. CI passed on a clean clone of
+3d7b400 in 8 min 33 s with an empty home folder.
