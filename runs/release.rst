@@ -527,7 +527,7 @@ the six SDC views again with the default run name in their header, after
 the manifest had been copied to ``runs/``. On a checkout of the release
 commit, 3d7b400, with this build, ``make eco`` reran no stage, and ``make
 views RUN=release_1_3`` rewrote only those six SDC views, whose headers
-name the commit; every other view kept the checksum of
+name the commit, and the manifest; every other view kept the checksum of
 ``runs/release_manifest.csv``. The figures before and after are in
 ``runs/clock_recovery.rst``, section *Before and after*.
 
