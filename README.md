@@ -107,9 +107,10 @@ This is one level, so there is no flat timing across a hierarchy to run.
   10 ps on the global route in both modes, the M7 to M9 grid fed at the
   bumps with two-column via stacks, detailed route, fill, and an ECO stage
   that swaps thresholds and repairs what is left with routed buffers.
-- Sign-off of the routed layout in both modes (`SIGNOFF PASS`, run
-  `release11_clean`), with the project's own checks (`make signoff-checks`)
-  and the views' checks passing on the same layout.
+- Sign-off of the routed layout in both modes (`SIGNOFF PASS` in
+  `signoff run --record` and `--release`, run `release_1_3`), with the
+  project's own checks (`make signoff-checks`), the views' checks and both
+  self-tests passing on the same layout.
 - The end-to-end build of each release from a clean checkout with an empty
   `build/`: `make signoff` and `make views` at 7 threads (detailed routing
   on 4), 2 h 0 min for release 1.0 (`release_clean`) and 1 h 58 min for
@@ -123,19 +124,22 @@ This is one level, so there is no flat timing across a hierarchy to run.
   sign-off on input paths*). The route and final stages' reports read the
   same way from commit dab833f on, whose end-to-end run (`release12_clean`)
   rebuilt release 1.1's databases byte for byte.
-- The clock-pin slew (46.2 ps at TT against 60), with the cause in
-  `runs/closure.rst`: two 25 fF SRAM clock pins on one leaf.
-- The hold repair and the placed count: 5,574 hold buffers against 16,686,
-  and 74,747 placed cells against 85,890, by path group and by stage in
-  `runs/closure.rst`, `runs/hold_groups.csv` and `runs/cells.csv`.
+- The clock-pin slew: 46.2 ps at TT against 60 in release 1.1, with the
+  cause in `runs/closure.rst` (two 25 fF SRAM clock pins on one leaf), and
+  39.6 ps in release 1.3 (`release_1_3`).
+- The hold repair and the placed count of release 1.0: 5,574 hold buffers
+  against 16,686, and 74,747 placed cells against 85,890, by path group
+  and by stage in `runs/closure.rst`. `runs/hold_groups.csv` and
+  `runs/cells.csv` now hold release 1.3's (2,215 and 71,502, run
+  `release_1_3`).
 - The hand-off views (`make views`: GDS, LEF, Verilog with and without
   supplies, SPEF, SDC per mode and corner, Liberty per mode and corner with
   early and late arcs), their checks (`make check-views`) and each check on
   a bad input (`make views-selftest`), listed in `runs/release_manifest.csv`.
 - The integration notes (`doc/integration.rst`) with every figure measured,
   and the release notes (`doc/release.rst`).
-- The peak-load power split as the specification counts the SRAMs (68.02
-  mW, SRAMs 22.00), with each macro's view and added share and the access
+- The peak-load power split as the specification counts the SRAMs (67.31
+  mW in `release_1_3`, 68.02 mW in `release11_clean`; SRAMs 22.00), with each macro's view and added share and the access
   rates of the peak window printed by `make signoff-checks`, which fails
   when the power table lacks a macro or the parts do not add up.
 - Every survivor of the default draw and of a second draw (`--seed 2`)
