@@ -8,8 +8,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Select scan_clk at both clock muxes
 set_case_analysis 1 [get_ports scan_mode]
-# Shift every flop from its scan input and open every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free. It is the test enable of both clock gates, and OpenSTA
+# passes no clock edge through a gate whose test enable is held constant, so
+# holding it at 1 would leave every register behind the gates without a
+# clock. Free, it times the shift paths (scan input) and the capture paths
+# (data input) of every scan flop at scan_clk, and scan_en itself as an input.
 
 # Derate every cell and net by 5%
 set_timing_derate -early -cell_delay 0.95

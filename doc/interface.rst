@@ -74,12 +74,22 @@ Port                Dir    Width   Description
 
 The block requests the 16 lines of each miss in order, line 0 first, and
 requests for several misses follow in the order of the misses. The L1 must
-return lines in request order, at most one per cycle. A response whose
-``l1_rsp_addr`` is not the line that the block expects next is accepted,
-dropped and counted in ``L1_DROPPED``. A response that arrives while no fill
-expects a line is accepted, dropped and counted in ``L1_DROPPED`` in the same
-way. So lines that were in flight across a core reset never land in a later
-fill.
+return lines in request order, at most one per cycle.
+
+The block counts the line requests that the L1 has accepted and not yet
+answered, up to 1,023, and holds ``l1_req_valid`` at 0 while the L1 owes it
+that many. A core reset does not clear the count. After a core reset, the
+responses that the L1 owes for requests accepted at or before the reset's
+first edge (edge k in section *Resets*) are accepted, dropped and counted in
+``L1_DROPPED``, whatever their address and ``l1_rsp_error``. So lines that
+were in flight across a core reset never land in a later fill. Any other
+response whose ``l1_rsp_addr`` is not the line that the block expects next,
+or that arrives while no fill expects a line, is accepted, dropped and
+counted in ``L1_DROPPED`` in the same way, and one that arrives while the L1
+owes no line leaves the count at 0. A core reset together with an AXI reset,
+where ``rst_n`` is sampled low at one of the two ``clk`` edges after an
+``aclk`` edge that samples ``s_axi_aresetn`` low, clears the count, as at
+power-up: the L1 must then owe the block no line, so reset it with them.
 
 Passing bus
 -----------
@@ -286,9 +296,9 @@ Invalidate against a request                    A request accepted at or before 
                                                 again, or shares the fill of a request that missed before it.
 Invalidate against a slot in use                The running clusters finish from the old copy. The slot is no
                                                 victim until its fill, reservations and pins have ended.
-Lines in flight across a core reset             They are dropped as unexpected responses and counted in
-                                                ``L1_DROPPED``. One whose address equals the line expected
-                                                next is taken as that line, and its data is the same.
+Lines in flight across a core reset             Every response to a request accepted before the reset is
+                                                dropped and counted in ``L1_DROPPED``, whatever its address
+                                                (section *L1 request and response*).
 AXI write and read of one register in one cycle The read returns the value from before the write.
 A counter clear against an event                An event at or before the first ``clk`` edge after the
                                                 ``COMMAND`` write's handshake is lost; an event at any later
@@ -313,7 +323,8 @@ completes at edge k itself is discarded with the rest. When ``rst_n`` is
 sampled high again at edge m, the ports are live from just after edge m, so a
 request offered in the first cycle after the reset is accepted at edge m+1.
 A core reset clears the lanes, the request queue, the slots and their tags,
-and every counter. It cancels every queued and dispatched request without a
+and every counter, and keeps the count of lines that the L1 owes (section *L1
+request and response*). It cancels every queued and dispatched request without a
 beat. It does not touch the passing bus, the AXI slave or ``CONTROL``.
 
 ``s_axi_aresetn`` is taken directly by the AXI slave's handshake registers.

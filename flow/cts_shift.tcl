@@ -4,11 +4,6 @@ read_stage 7_1_cts
 set_parasitics_and_dont_use
 set ::clock_tree_built 1
 read_constraints $::env(SDC_SHIFT)
-
-# Free the scan enable in the flow only. OpenSTA passes no clock edge through
-# a clock gate whose test enable is held at 1, which would leave the gated
-# registers' shift paths without a hold check here.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage 7_2_shift_before
 

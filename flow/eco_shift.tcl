@@ -13,9 +13,6 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/11_eco.spef
 }
 read_constraints $::env(SDC_SHIFT)
-
-# Time with the scan enable free, as the flow's shift repairs do
-unset_case_analysis [get_ports scan_en]
 report_stage 11_eco_shift_start
 
 # Write the layout again only when buffers went in

@@ -8,9 +8,6 @@ if {![grt::have_routes]} {
   error "global route: the database holds no global route"
 }
 
-# Free the scan enable, as at the tree stage, so that the gated registers'
-# shift paths are timed here
-unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)

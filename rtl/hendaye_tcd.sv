@@ -98,6 +98,7 @@ module hendaye_tcd #(
   logic [LANES-1:0]              lane_rst_n;
   logic                          axi_rst_n;
   logic                          any_rst_n;
+  logic                          both_rst_n;
   logic                          reset_active;
 
   // cache ports before the reset gating
@@ -207,6 +208,14 @@ module hendaye_tcd #(
 
   assign reset_active = !any_rst_n;
 
+  // Clear the fill engine's count of lines that the L1 owes only while both
+  // resets are asserted, as at power-up. A core reset alone must keep it.
+  tcd_reset_pipe u_reset_both (
+    .clk     (clk_core),
+    .rst_n   (rst_n || axi_rst_n),
+    .rst_n_q (both_rst_n)
+  );
+
   // Gate the cache clock
   tcd_clock_gate u_gate_cache (
     .clk         (clk_core),
@@ -229,6 +238,7 @@ module hendaye_tcd #(
     .clk                (clk_core),
     .clk_gated          (clk_cache),
     .rst_n              (cache_rst_n),
+    .both_rst_n         (both_rst_n),
     .req_valid          (req_valid),
     .req_ready          (cache_req_ready),
     .req_cluster        (req_cluster),

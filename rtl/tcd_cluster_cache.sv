@@ -7,6 +7,7 @@ module tcd_cluster_cache
   input  logic                                clk,
   input  logic                                clk_gated,
   input  logic                                rst_n,
+  input  logic                                both_rst_n,
 
   // cluster request
   input  logic                                req_valid,
@@ -193,6 +194,7 @@ module tcd_cluster_cache
   tcd_fill_engine u_fill_engine (
     .clk           (clk),
     .rst_n         (rst_n),
+    .both_rst_n    (both_rst_n),
     .miss_valid    (take_valid && !take_hit),
     .miss_slot     (take_slot),
     .tags          (tags),

@@ -4,6 +4,8 @@ module tcd_fill_engine
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  // low while both the core and the AXI reset are asserted
+  input  logic                                both_rst_n,
 
   // misses in lookup order
   input  logic                                miss_valid,
@@ -41,6 +43,7 @@ module tcd_fill_engine
 
   localparam int INDEX_BITS = SLOT_BITS + 1;
   localparam int SKID_DEPTH = 2;
+  localparam int OWED_BITS = 10;
 
   // Miss list
   logic [SLOTS-1:0][SLOT_BITS-1:0] miss_list_q;
@@ -67,10 +70,14 @@ module tcd_fill_engine
   logic [INDEX_BITS-1:0]    request_index_q;
   logic [INDEX_BITS-1:0]    request_next_index;
   logic                     request_next_ready;
+  logic                     request_send;
   logic                     request_fire;
   logic                     request_load;
+  logic                     owed_room_q;
 
-  assign request_fire = request_valid_q && l1_req_ready;
+  // A request waits while the L1 owes the most lines that the count holds
+  assign request_send = request_valid_q && owed_room_q;
+  assign request_fire = request_send && l1_req_ready;
   assign request_next_index = request_valid_q ? request_index_q + INDEX_BITS'(1) : request_index_q;
   assign request_next_ready = request_next_index != miss_write_q;
   assign request_load = !request_valid_q || (request_fire && request_line_q == 4'd15);
@@ -121,7 +128,7 @@ module tcd_fill_engine
     end
   end
 
-  assign l1_req_valid = request_valid_q && rst_n;
+  assign l1_req_valid = request_send && rst_n;
   assign l1_req_addr = {request_cluster_q, request_line_q};
 
   // Skid buffer. Every accepted beat is stored, and the beat at the head is
@@ -130,6 +137,7 @@ module tcd_fill_engine
   logic [SKID_DEPTH-1:0][LINE_WIDTH-1:0]    skid_data_q;
   logic [SKID_DEPTH-1:0][L1_ADDR_WIDTH-1:0] skid_addr_q;
   logic [SKID_DEPTH-1:0]                    skid_error_q;
+  logic [SKID_DEPTH-1:0]                    skid_stale_q;
   logic                                     skid_write_q;
   logic                                     skid_read_q;
   logic                                     written_entry_q;
@@ -143,6 +151,42 @@ module tcd_fill_engine
 
   assign response_accept = l1_rsp_valid && l1_rsp_ready_q;
 
+  // Lines that the L1 owes: line requests that it has accepted and not yet
+  // answered, counted at the port's handshakes. Of those, stale_q are owed
+  // for requests accepted before the last core reset. The L1 answers in
+  // request order, so the first stale_q responses after a core reset are
+  // those lines, whatever their address, and each is dropped. A core reset
+  // alone keeps owed_q, because every response still owed at the reset
+  // arrives after it; only a reset of both domains together, as at power-up,
+  // clears it. A response while nothing is owed leaves owed_q at 0.
+  logic [OWED_BITS-1:0] owed_q;
+  logic [OWED_BITS-1:0] owed_next;
+  logic [OWED_BITS-1:0] stale_q;
+  logic                 request_handshake;
+  logic                 response_handshake;
+
+  assign request_handshake = request_fire && rst_n;
+  assign response_handshake = response_accept && rst_n;
+  assign owed_next = owed_q + OWED_BITS'(request_handshake)
+                     - OWED_BITS'(response_handshake && owed_q != '0);
+
+  always_ff @(posedge clk) begin
+    if (!both_rst_n) begin
+      owed_q <= '0;
+      owed_room_q <= 1'b1;
+      stale_q <= '0;
+    end else begin
+      owed_q <= owed_next;
+      owed_room_q <= owed_next != '1;
+      if (!rst_n) begin
+        // no handshake completes while the reset is asserted
+        stale_q <= owed_q;
+      end else if (response_handshake && stale_q != '0) begin
+        stale_q <= stale_q - OWED_BITS'(1);
+      end
+    end
+  end
+
   // Load the free entry at the write pointer in every cycle in which the
   // port is ready, so that l1_rsp_valid, which arrives late, drives no data
   // enable. The entry counts only once its valid bit is set by an accepted
@@ -153,6 +197,7 @@ module tcd_fill_engine
         skid_data_q[entry] <= l1_rsp_data;
         skid_addr_q[entry] <= l1_rsp_addr;
         skid_error_q[entry] <= l1_rsp_error;
+        skid_stale_q[entry] <= stale_q != '0;
       end
     end
   end
@@ -180,7 +225,7 @@ module tcd_fill_engine
 
   assign head_valid = skid_valid_q[skid_read_q];
   assign head_error = skid_error_q[skid_read_q];
-  assign head_match = expect_valid_q && outstanding_q != '0
+  assign head_match = expect_valid_q && outstanding_q != '0 && !skid_stale_q[skid_read_q]
                       && skid_addr_q[skid_read_q] == {expect_cluster_q, expect_line_q};
 
   assign expect_next_index = expect_valid_q ? expect_index_q + INDEX_BITS'(1) : expect_index_q;
@@ -303,6 +348,7 @@ module tcd_fill_engine
       assert (!miss_valid || (miss_write_q - expect_index_q) != INDEX_BITS'(SLOTS));
       assert (!response_accept || skid_valid_q != '1);
       assert (!write_grant || write_request);
+      assert (stale_q <= owed_q);
     end
   end
 

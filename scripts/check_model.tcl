@@ -294,8 +294,13 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
 
-# Hold scan_mode and scan_en as the mode's constraints do
-set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports {scan_mode scan_en}]
+# Hold the scan controls as the mode's constraints do: both at 0 in func,
+# scan_mode at 1 and scan_en free in shift
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+} else {
+  set_case_analysis 1 [get_ports scan_mode]
+}
 
 # Derate the model as the constraints derate every cell of the block
 set_timing_derate -early -cell_delay 0.95 [get_cells u_block]

@@ -15,10 +15,4 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(SDC_[string toupper $mode])
 set_propagated_clock [all_clocks]
-
-# Free the scan enable in shift, as the flow's shift repairs do, because
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 sta::worst_slack_cmd max
