@@ -159,8 +159,8 @@ nor ``TOPOLOGY_ERRORS``.
 
 An L1 error is seen by a lane only when it reads a line of the slot after the
 slot's error bit is set. When the failing line is one that the cluster needs
-(line 0, a line that holds a vertex bit, or a line that holds a bit of a
-parsed code), the lane reads it after the error bit is set and the cluster
+(line 0, a line that holds a vertex bit, or a line that holds a stream bit of
+a code up to and including the one that ends the cluster), the lane reads it after the error bit is set and the cluster
 ends with an error beat. When the failing line is one that the cluster does
 not need, the cluster can end either way. The triangles sent before an L1
 error beat are always the cluster's correct leading triangles.

@@ -163,7 +163,8 @@ Resident S, T and nine S back to back         Request 1         Request 11 accep
 ============================================= ================= ===================== =============
 
 Requests back to back are offered in consecutive cycles. A resident maximum
-cluster sends its beats in consecutive cycles, and
+cluster that follows a maximum cluster, or starts on an idle lane, sends its
+beats in consecutive cycles, and
 back-to-back resident maximum clusters leave no idle cycle between them. The
 time to the first beat depends on the vertex count and the offset widths.
 Under other conditions only the ordering rules of this chapter apply.
@@ -210,9 +211,11 @@ The slave has the usual AXI4-Lite ports on ``aclk``: ``s_axi_awvalid``,
 
 The slave takes one write at a time. It raises ``s_axi_awready`` and
 ``s_axi_wready`` together for one cycle, in the cycle after both channels are
-valid and no write response is pending, and raises ``s_axi_bvalid`` in the
-next ``aclk`` cycle. It takes one read at a
-time and raises ``s_axi_rvalid`` in the cycle after ``s_axi_arready``.
+valid and no write response is pending (a response taken at that edge is no
+longer pending), and raises ``s_axi_bvalid`` in the next ``aclk`` cycle. It
+takes one read at a time, raises ``s_axi_rvalid`` in the cycle after
+``s_axi_arready``, and raises ``s_axi_arready`` again in the cycle after the
+read data is taken.
 Responses are always OKAY. Address bits 1:0 are ignored. A read of an address
 that holds no register returns 0, and a write there does nothing. A write
 changes only the bytes whose ``s_axi_wstrb`` bit is 1.
@@ -227,7 +230,8 @@ Offset      Name                Access Contents
 0x004       ``PARAMS``          RO     [1:0] ``LANES``, [12:8] slots (16), [19:16] queue depth (8)
 0x008       ``CONTROL``         RW     [2:0] lane enable, one bit per lane (reset: all present
                                        lanes 1; bits of absent lanes read 0),
-                                       [8] clock-gate force (reset 0)
+                                       [8] clock-gate force (reset 0); other bits read 0
+                                       and ignore writes
 0x00C       ``COMMAND``         WO     [0] invalidate the cache, [1] clear every counter; reads 0
 0x010       ``STATUS``          RO     [3:0] requests in the queue, [10:8] lane busy,
                                        [20:16] valid slots, [31] block busy
@@ -245,7 +249,12 @@ Counters are 32 bits wide, count on ``clk`` and wrap. Each counts an event at
 the ``clk`` edge at which it happens, and a read returns the value of a recent
 edge: a read whose address handshake is at least 2 ``clk`` edges after the
 count includes it. ``L1_ERRORS`` and ``L1_DROPPED`` count when the line
-leaves the skid buffer, which can wait while lanes read the cache. ``STATUS[31]`` is 1 while any request is queued, any lane is busy
+leaves the skid buffer, which can wait while lanes read the cache.
+``CACHE_HITS`` and ``CACHE_MISSES`` count at the third ``clk`` edge after the
+request's handshake, one edge after its lookup takes the slot.
+``HEADER_ERRORS``, ``TOPOLOGY_ERRORS`` and ``RANGE_ERRORS`` count after the
+request's handshake and no later than the transfer of the beat that reports
+the event. ``STATUS[31]`` is 1 while any request is queued, any lane is busy
 or any fill is in progress. A lane whose enable bit is 0 receives no new
 cluster and finishes those it has.
 
