@@ -86,12 +86,19 @@ named by their ``+test`` argument.
    * - DR-7
      - Cluster C is filling when the core reset is asserted, and the L1 keeps
        C's remaining lines. After the reset, cluster D misses, and C's old
-       lines arrive first and are written as D's first lines.
+       lines arrive first and are written as D's first lines. The same holds
+       for C itself when it is changed in memory, invalidated and requested
+       again, since the old lines then carry the addresses that the new fill
+       expects.
      - High
-     - Each L1 response carries ``l1_rsp_addr``. A response that is not the
-       expected line is dropped and counted in ``L1_DROPPED``.
+     - The fill engine counts the lines that the L1 owes through a core
+       reset and drops that many responses after it, whatever their address,
+       counting them in ``L1_DROPPED``. Other responses that are not the
+       expected line are dropped in the same way.
      - ``+test=core_reset`` (core reset in mid-fill with the L1 model still
-       returning old lines, then a miss to another cluster).
+       returning old lines, then a miss to another cluster, and ten clusters
+       changed and requested again across a core reset, with and without an
+       L1 error on an old line).
    * - DR-8
      - A bad header ends a cluster before any vertex is written, and the swap
        does not come and the lane stops with two pins held. A bad reuse index

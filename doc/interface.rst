@@ -239,7 +239,8 @@ Offset      Name                Access Contents
 0x024       ``TOPOLOGY_ERRORS`` RO     Clusters ended by a bad index or a stream overrun
 0x028       ``L1_ERRORS``       RO     Expected L1 responses with ``l1_rsp_error``
 0x02C       ``RANGE_ERRORS``    RO     Triangle beats with a coordinate out of range
-0x030       ``L1_DROPPED``      RO     L1 responses that were not the expected line
+0x030       ``L1_DROPPED``      RO     L1 responses dropped: owed from before a core reset, or not
+                                       the expected line
 0x034       ``CLUSTERS_DONE``   RO     Last beats sent on all tester ports, error beats included
 0x038       ``CACHE_HITS``      RO     Requests that found their cluster in a slot
 0x03C       ``CACHE_MISSES``    RO     Requests that were given a slot to fill

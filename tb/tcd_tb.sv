@@ -1272,6 +1272,14 @@ module tcd_tb;
                   req_count, lane_clusters[0], lanes > 1 ? lane_clusters[1] : 0, l1_error_events));
   endtask
 
+  // Empty the L1 model and forget every line in flight
+  task automatic l1_reset();
+    l1.start();
+    l1_outstanding = 0;
+    stale_left = 0;
+    l1_pending.delete();
+  endtask
+
   // Start every model and both resets together from power-up
   task automatic power_up(input int core_cycles = 20, input int axi_cycles = 20);
     axi.drive_point();
@@ -1280,10 +1288,7 @@ module tcd_tb;
     req_garbage = 1'b0;
     req_valid = 1'b0;
     axi.idle();
-    l1.start();
-    l1_outstanding = 0;
-    stale_left = 0;
-    l1_pending.delete();
+    l1_reset();
     @(posedge clk);
     #(delta_ns);
     core_checking = 1'b1;
@@ -2425,6 +2430,7 @@ module tcd_tb;
     end
     if (!reset_edge_all)
       fail("no reset edge saw a request, an L1 response and a tester beat together");
+    reset_inflight_cases();
     end_of_run();
   endtask
 
@@ -2593,10 +2599,33 @@ module tcd_tb;
     reg_expect(CONTROL_ADDR, control_reset, "CONTROL after the AXI reset");
     random_traffic(ids, 30);
 
-    say("both resets together at 16 cycles, in mid-traffic");
+    say("both resets together at 16 cycles, in mid-fill, with the L1");
+    begin
+      int waited;
+      waited = 0;
+      while (l1_outstanding < 4) begin
+        if (send_id.size() < 2)
+          send(fresh_id(pick_image(0)));
+        step(1);
+        waited++;
+        if (waited > 4000)
+          fail("no fill with L1 lines in flight before the joint reset");
+      end
+    end
     fork
       core_reset(16);
       axi_reset(16);
+      begin
+        // Reset the L1 with both resets. The block forgets the lines it is
+        // owed there, so a line still due could land in a later fill.
+        while (rst_n || s_axi_aresetn)
+          step(1);
+        step(2);
+        say($sformatf("L1 reset with both resets, %0d lines in flight", l1_outstanding));
+        if (l1_outstanding == 0)
+          fail("the joint reset met no L1 line in flight");
+        l1_reset();
+      end
     join
     first_request(pick_image(0), "first cycle after both resets");
     random_traffic(ids, 30);
@@ -2722,6 +2751,150 @@ module tcd_tb;
       wait_until_idle("after the clear");
     end
     axi_command_reset_sweep();
+    end_of_run();
+  endtask
+
+  // Whether two images give different corners for their first triangle
+  function automatic bit first_triangle_differs(input int first, input int second);
+    logic [17:0] corners_first;
+    logic [17:0] corners_second;
+    corners_first = triangle_mem[first*128];
+    corners_second = triangle_mem[second*128];
+    for (int corner = 0; corner < 3; corner++)
+      if (vertex_mem[first*64 + int'(corners_first[corner*6 +: 6])][95:0]
+          != vertex_mem[second*64 + int'(corners_second[corner*6 +: 6])][95:0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Miss on a cluster, reset the core while its 16 lines are due, then change
+  // the cluster in memory and miss on it again before the old lines return
+  task automatic stale_fill(input int index, input bit with_error);
+    logic [24:0] id;
+    int old_image;
+    int new_image;
+    int error_line;
+    int waited;
+    int r;
+    longint accepted;
+    longint handshake;
+    logic [31:0] value;
+
+    wait_until_idle("before the stale fill");
+    invalidate();
+    old_image = pool[0][(2 * index + int'(with_error)) % pool_size[0]];
+    new_image = pool[0][(2 * index + 1 - int'(with_error)) % pool_size[0]];
+    if (!first_triangle_differs(old_image, new_image))
+      fail($sformatf("images %0d and %0d decode alike, so the test could not tell them apart", old_image, new_image));
+    id = fresh_id(old_image);
+    error_line = (7 * index) % 16;
+    if (with_error) begin
+      say($sformatf("stale fill %0d: cluster %0d, image %0d then %0d, L1 error on old line %0d",
+                    index, id, old_image, new_image, error_line));
+      l1.force_cluster = id;
+      l1.force_lines = 16'(1 << error_line);
+      l1.force_active = 1'b1;
+    end
+    else
+      say($sformatf("stale fill %0d: cluster %0d, image %0d then %0d", index, id, old_image, new_image));
+
+    // Miss on the idle block and let every line request go out
+    send(id);
+    wait_accepted();
+    accepted = req_cycle[req_count-1];
+    waited = 0;
+    while (pending_of(id) < 16) begin
+      step(1);
+      waited++;
+      if (waited > 400)
+        fail($sformatf("only %0d line requests of the miss on cluster %0d", pending_of(id), id));
+    end
+    if (l1_outstanding != 16)
+      fail($sformatf("%0d L1 lines due before the reset, expected 16", l1_outstanding));
+    say($sformatf("request at edge a, line 15 requested at a+%0d, core reset from a+%0d for 16 cycles",
+                  cycle - accepted, cycle - accepted + 1));
+
+    // Reset the core while all 16 lines are due
+    core_reset(16);
+    if (stale_at_release != 16)
+      fail($sformatf("%0d L1 lines from before the reset were due at its end, expected 16", stale_at_release));
+
+    // Change the cluster in memory, invalidate, and request it again
+    remap[id] = new_image;
+    l1.remap[id] = new_image;
+    reg_write(COMMAND_ADDR, 32'h1);
+    handshake = axi_write_cycle;
+    while (cycle < handshake + 2)
+      step(1);
+    send(id);
+    wait_accepted();
+    r = req_count - 1;
+    if (req_image[r] != new_image)
+      fail($sformatf("the request after the reset expects image %0d, not the new %0d", req_image[r], new_image));
+
+    // Require every new line request to go out before the first old line returns
+    waited = 0;
+    while (pending_of(id) < 32 && stale_left == 16) begin
+      step(1);
+      waited++;
+      if (waited > 400)
+        fail($sformatf("the miss after the reset made only %0d line requests", pending_of(id) - 16));
+    end
+    if (stale_left != 16)
+      fail($sformatf("the first old line returned when the new fill had requested only %0d lines",
+                     pending_of(id) - stale_left));
+    say($sformatf("new request at a+%0d, its 16 line requests out by a+%0d, old lines due from a+%0d",
+                  req_cycle[r] - accepted, cycle - accepted, l1.fifo_due[l1.head] + 1 - accepted));
+
+    wait_until_idle("after the stale fill");
+    if (req_state[r] != DONE)
+      fail($sformatf("the request after the reset for cluster %0d did not end", id));
+    if (with_error && l1.force_lines != 0)
+      fail("the L1 model never returned the failing old line");
+    l1.force_active = 1'b0;
+
+    // Expect the 16 old lines dropped, none of them counted as an L1 error
+    reg_read(COUNTER_BASE + 12'(4 * L1_DROPPED), value);
+    if (value != 32'd16)
+      fail($sformatf("stale fill %0d: L1_DROPPED reads %0d, expected 16", index, value));
+    reg_read(COUNTER_BASE + 12'(4 * L1_ERRORS), value);
+    if (value != 32'd0)
+      fail($sformatf("stale fill %0d: L1_ERRORS reads %0d, expected 0 since the reset", index, value));
+    check_counters($sformatf("stale fill %0d", index));
+  endtask
+
+  // L1 lines in flight across a core reset never land in a later fill
+  task automatic reset_inflight_cases();
+    int count;
+    string only;
+    only = "all";
+    void'($value$plusargs("part=%s", only));
+    count = 10;
+    void'($value$plusargs("clusters=%d", count));
+    wait_until_idle("before the stale fills");
+    testers_ready();
+    axi.mode = 0;
+    l1_fixed_timing();
+
+    // Return each line at the 80th edge after its request
+    l1.latency_min = 79;
+    l1.latency_max = 79;
+
+    if (only == "all" || only == "data") begin
+      say($sformatf("old lines across a core reset, then a new fill of the changed cluster, %0d clusters", count));
+      for (int i = 0; i < count; i++)
+        stale_fill(i, 1'b0);
+    end
+    if (only == "all" || only == "error") begin
+      say("the same with an L1 error on one old line");
+      for (int i = 0; i < count; i++)
+        stale_fill(i, 1'b1);
+    end
+  endtask
+
+  task automatic test_reset_inflight();
+    power_up();
+    reset_inflight_cases();
     end_of_run();
   endtask
 
@@ -3617,6 +3790,7 @@ module tcd_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "reset_length": test_reset_length();
+      "reset_inflight": test_reset_inflight();
       "back_to_back": test_back_to_back();
       "review_cases": test_review_cases();
       "cache_order": test_cache_order();

@@ -110,6 +110,7 @@ module tcd_tb_l1 #(
     head = 0;
     tail = 0;
     count = 0;
+    last_due = cycle;
     presenting = 1'b0;
     taken = 1'b0;
     force_active = 1'b0;
