@@ -12,6 +12,10 @@ module tcd_tb;
   localparam int TAINT_QUIET = 48;
   localparam int PEAK_CYCLES = 150;
   localparam int CLASSES = 16;
+  localparam int L1_OWED_LIMIT = 1023;
+
+  // The L1 model must hold more lines than the block can be owed
+  localparam int L1_DEPTH = 2048;
 
   // request states
   localparam byte QUEUED = 0;
@@ -184,7 +188,7 @@ module tcd_tb;
     .s_axi_rresp(s_axi_rresp)
   );
 
-  tcd_tb_l1 #(.MAX_CLUSTERS(MAX_CLUSTERS)) l1 (
+  tcd_tb_l1 #(.MAX_CLUSTERS(MAX_CLUSTERS), .DEPTH(L1_DEPTH)) l1 (
     .clk(clk),
     .rst_n(rst_n),
     .check_enable(core_checking),
@@ -541,6 +545,7 @@ module tcd_tb;
 
   // L1 lines in flight as seen at the ports
   int          l1_outstanding = 0;
+  int          l1_request_count = 0;
   int          stale_left = 0;
   bit          stall_armed = 1'b0;
   logic [28:0] stall_addr = '0;
@@ -1074,6 +1079,7 @@ module tcd_tb;
         logic [24:0] id;
         id = l1_req_addr[28:4];
         l1_outstanding++;
+        l1_request_count++;
         l1_pending[id] = pending_of(id) + 1;
         if (core_checking && rst_n)
           check_fill_request(l1_req_addr);
@@ -2863,6 +2869,128 @@ module tcd_tb;
     check_counters($sformatf("stale fill %0d", index));
   endtask
 
+  // Hold every L1 response back, run the count of owed lines up to its limit
+  // with misses and core resets, then return the lines
+  task automatic owed_limit();
+    int first_count;
+    int epoch_count;
+    int epoch_requests;
+    int sent;
+    int owed;
+    int idle;
+    int resets;
+    int waiting;
+    int count_before;
+    int waited;
+    longint response_edge;
+    logic [31:0] value;
+
+    wait_until_idle("before the owed-line limit");
+    invalidate();
+    l1_fixed_timing();
+    l1.rsp_stall_percent = 100;
+    first_count = l1_request_count;
+    epoch_count = l1_request_count;
+    epoch_requests = req_count;
+    say($sformatf("L1 responses held, misses and core resets until the L1 owes %0d lines", L1_OWED_LIMIT));
+
+    // Miss until the line requests stop, then reset the core and miss again.
+    // The first epoch takes five misses only, so that the limit falls inside
+    // a later epoch with misses still waiting.
+    owed = 0;
+    idle = 0;
+    resets = 0;
+    sent = 0;
+    while (owed < L1_OWED_LIMIT) begin
+      if (send_id.size() < 2 && (resets > 0 || sent < 5)) begin
+        send(fresh_id(pick_image(random_below(2))));
+        sent++;
+      end
+      count_before = l1_request_count;
+      step(1);
+      owed = l1_request_count - first_count;
+      idle = (l1_request_count == count_before) ? idle + 1 : 0;
+      if (idle == 64) begin
+        waiting = 16 * (req_count - epoch_requests) - (l1_request_count - epoch_count);
+        if (waiting > 0)
+          fail($sformatf("l1_req_valid held at 0 with %0d lines owed and %0d lines of accepted misses not requested",
+                         owed, waiting));
+        if (l1_request_count == epoch_count || resets > 32)
+          fail($sformatf("no line request after core reset %0d with %0d lines owed", resets, owed));
+        say($sformatf("core reset %0d with %0d lines owed, %0d requested since the last reset",
+                      resets + 1, owed, l1_request_count - epoch_count));
+        core_reset(16);
+        drop_unsent();
+        resets++;
+        epoch_count = l1_request_count;
+        epoch_requests = req_count;
+        idle = 0;
+      end
+    end
+    say($sformatf("the L1 owes %0d lines after %0d core resets, %0d of them from before the last",
+                  owed, resets, stale_left));
+
+    // Hold at the limit while misses wait
+    for (int i = 0; i < 200; i++) begin
+      if (l1_req_valid)
+        fail($sformatf("l1_req_valid is 1 while the L1 owes %0d lines", l1_request_count - first_count));
+      if (send_id.size() < 2)
+        send(fresh_id(pick_image(random_below(2))));
+      step(1);
+    end
+    if (l1_request_count - first_count != L1_OWED_LIMIT)
+      fail($sformatf("the L1 accepted %0d line requests in all, expected exactly %0d",
+                     l1_request_count - first_count, L1_OWED_LIMIT));
+    waiting = 16 * (req_count - epoch_requests) - (l1_request_count - epoch_count);
+    if (waiting < 2)
+      fail($sformatf("only %0d lines of accepted misses wait at the limit, too few to test it", waiting));
+    say($sformatf("l1_req_valid held at 0 for 200 cycles with %0d lines of misses waiting", waiting));
+
+    // Return one line and expect exactly one more request
+    count_before = l1_request_count;
+    stall_addr = l1.fifo_addr[l1.head];
+    stall_armed = 1'b1;
+    l1.rsp_stall_percent = 0;
+    waited = 0;
+    while (stall_armed) begin
+      step(1);
+      waited++;
+      if (waited > 100)
+        fail("the L1 model did not return the first held line");
+    end
+    response_edge = cycle;
+    waited = 0;
+    while (l1_request_count == count_before) begin
+      step(1);
+      waited++;
+      if (waited > 8)
+        fail($sformatf("no line request within 8 cycles of the response that left %0d lines owed",
+                       L1_OWED_LIMIT - 1));
+    end
+    say($sformatf("one line returned at edge %0d, one more line request at edge %0d", response_edge, cycle));
+    for (int i = 0; i < 200; i++) begin
+      if (l1_req_valid)
+        fail($sformatf("l1_req_valid is 1 again while the L1 owes %0d lines", l1_request_count - first_count - 1));
+      step(1);
+    end
+    if (l1_request_count != count_before + 1)
+      fail($sformatf("%0d line requests after one returned line, expected 1", l1_request_count - count_before));
+
+    // Return every line
+    l1.rsp_stall_percent = 0;
+    wait_until_idle("after the owed-line limit");
+    if (stale_left != 0)
+      fail($sformatf("%0d lines from before the last core reset still to drop", stale_left));
+    reg_read(COUNTER_BASE + 12'(4 * L1_DROPPED), value);
+    if (value != 32'(stale_at_release))
+      fail($sformatf("L1_DROPPED reads %0d, expected the %0d lines owed at the end of the last core reset",
+                     value, stale_at_release));
+    check_must_miss();
+    say($sformatf("%0d old lines dropped, %0d clusters filled and decoded after the last core reset",
+                  stale_at_release, expected[CLUSTERS_DONE]));
+    check_counters("after the owed-line limit");
+  endtask
+
   // L1 lines in flight across a core reset never land in a later fill
   task automatic reset_inflight_cases();
     int count;
@@ -2890,6 +3018,8 @@ module tcd_tb;
       for (int i = 0; i < count; i++)
         stale_fill(i, 1'b1);
     end
+    if (only == "all" || only == "owed")
+      owed_limit();
   endtask
 
   task automatic test_reset_inflight();
