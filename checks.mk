@@ -20,7 +20,7 @@ export CHECK_LIBS_SS = $(call corner_libs,SS,L SL R) $(MACRO_LIBS)
 export CHECK_LIBS_TT = $(call corner_libs,TT,L SL R) $(MACRO_LIBS)
 export CHECK_LIBS_FF = $(call corner_libs,FF,L SL R) $(MACRO_LIBS)
 
-CHECKS := check-scan check-xcheck check-floorplan-final check-clock-insertion check-clock-slew check-power-ir
+CHECKS := check-scan check-xcheck check-floorplan-final check-clock-insertion check-clock-slew check-shift-clocks check-power-ir
 
 .PHONY: signoff-checks checks-selftest $(CHECKS)
 
@@ -73,6 +73,15 @@ check-clock-slew:
 	done; \
 	[ -z "$$failed" ] || { echo "clock_slew: failed in$$failed"; exit 1; }
 
+# scan_clk at every scan flop and lockup latch in shift, and their shift
+# inputs timed, at the slow corner
+check-shift-clocks:
+	@mkdir -p $(CHECKS_OUT)
+	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=SS $(CHECK_SESSION) scripts/checks/shift_clocks.tcl \
+	  > $(CHECKS_OUT)/shift_clocks.log 2>&1; status=$$?; \
+	grep '^shift_clocks\|^SHIFT CLOCKS' $(CHECKS_OUT)/shift_clocks.log; \
+	[ $$status -eq 0 ] && grep -q '^SHIFT CLOCKS PASS' $(CHECKS_OUT)/shift_clocks.log
+
 # Peak-load power split, each macro's share, and IR drop per rail at 1.25
 # times peak, from the sign-off run and the netlist of its database
 check-power-ir:
@@ -116,6 +125,11 @@ checks-selftest:
 	@echo 'set_max_transition -clock_path 1 [all_clocks]' > $(SELFTEST)/slew_limit.sdc
 	@$(call expect_fail,env CHECK_DB=$(SELFTEST_DB) CHECK_MODE=func CHECK_CORNERS=SS \
 	  CHECK_EXTRA_SDC=$(SELFTEST)/slew_limit.sdc $(CHECK_SESSION) scripts/checks/clock_slew.tcl,clock_slew_limit,over the limit)
+
+	@# shift clocks: scan_en held at 1, which stops scan_clk at both clock gates
+	@echo 'set_case_analysis 1 [get_ports scan_en]' > $(SELFTEST)/scan_en_held.sdc
+	@$(call expect_fail,env CHECK_DB=$(SELFTEST_DB) CHECK_SPEF= CHECK_CORNER=SS \
+	  CHECK_EXTRA_SDC=$(SELFTEST)/scan_en_held.sdc $(CHECK_SESSION) scripts/checks/shift_clocks.tcl,shift_clocks_gated,have no timed path)
 
 	@# power and IR: a made-up run with a rail over the limit, one without its
 	@# IR items, one whose table lacks a macro and one whose parts do not add up

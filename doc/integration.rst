@@ -254,8 +254,8 @@ data inverts at each flop, and the chain order and its inversions are those
 of the delivered netlist. Lockup latches (``scan_lockup_*``) stand where a
 chain passes between the ``clk`` and ``aclk`` trees. Shift is timed at
 200 MHz with 2.0 ns input and output delay on ``scan_clk``, and the
-``shift`` models and constraints describe it. Capture through the functional
-paths is not signed off as a separate mode. Hold ``scan_mode`` static while
+``shift`` models and constraints describe it. They leave ``scan_en`` free,
+so they time capture through the functional paths at ``scan_clk`` as well. Hold ``scan_mode`` static while
 any clock runs.
 
 Power grid
