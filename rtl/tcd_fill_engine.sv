@@ -161,14 +161,45 @@ module tcd_fill_engine
   // clears it. A response while nothing is owed leaves owed_q at 0.
   logic [OWED_BITS-1:0] owed_q;
   logic [OWED_BITS-1:0] owed_next;
+  logic                 owed_room_next;
   logic [OWED_BITS-1:0] stale_q;
   logic                 request_handshake;
   logic                 response_handshake;
 
   assign request_handshake = request_fire && rst_n;
   assign response_handshake = response_accept && rst_n;
-  assign owed_next = owed_q + OWED_BITS'(request_handshake)
-                     - OWED_BITS'(response_handshake && owed_q != '0);
+
+  // Compute each next count from the register alone and let the handshakes
+  // select one, because l1_req_ready and l1_rsp_valid arrive late in the
+  // cycle. Through an adder they missed setup at the owed-count registers.
+  logic [OWED_BITS-1:0] owed_up;
+  logic [OWED_BITS-1:0] owed_down;
+  logic [OWED_BITS-1:0] owed_both;
+
+  assign owed_up = owed_q + OWED_BITS'(1);
+  assign owed_down = owed_q - OWED_BITS'(owed_q != '0);
+  assign owed_both = owed_q == '0 ? OWED_BITS'(1) : owed_q;
+
+  always_comb begin
+    case ({request_handshake, response_handshake})
+      2'b10: begin
+        owed_next = owed_up;
+        owed_room_next = owed_q != ~OWED_BITS'(1);
+      end
+      2'b01: begin
+        owed_next = owed_down;
+        owed_room_next = 1'b1;
+      end
+      2'b11: begin
+        owed_next = owed_both;
+        owed_room_next = owed_q != '1;
+      end
+      default: begin
+        owed_next = owed_q;
+        owed_room_next = owed_q != '1;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!both_rst_n) begin
@@ -177,7 +208,7 @@ module tcd_fill_engine
       stale_q <= '0;
     end else begin
       owed_q <= owed_next;
-      owed_room_q <= owed_next != '1;
+      owed_room_q <= owed_room_next;
       if (!rst_n) begin
         // no handshake completes while the reset is asserted
         stale_q <= owed_q;
