@@ -584,3 +584,103 @@ What failed or went unchecked:
   passes, with less room than before.
 - Capture through the functional paths is not signed off as a mode of its
   own, as in every release.
+
+Runs base_sdc and release_1_4
+-----------------------------
+
+Both runs built a clean clone beside the project's checkout with an empty
+``build/``, at 7 threads (detailed routing on 4), side by side on a new
+machine of the same kind (15 cores, 47 GB). Run ``base_sdc`` took release
+1.3's RTL with the new shift constraints, which leave ``scan_en`` free, and
+the flow without its own frees of ``scan_en``. Run ``release_1_4`` took
+commit 8b6a245 for its stages, which adds the fill engine's count of the
+lines that the L1 owes, and then commit 5e65afb for ``make signoff
+SIGNOFF_ARGS=--record``, whose bench and project checks are newer but
+whose stage inputs are the same (``make`` reran no stage)::
+
+   make eco RUN=release_1_4                                 about 2 h 49 min
+   make signoff SIGNOFF_ARGS=--record RUN=release_1_4       sign-off's last check at 1,939 s
+   make signoff-checks                                      SIGNOFF CHECKS PASS
+   make reports pictures clock-drive clock-sinks
+
+================== ======== ==========================================
+Stage              Time     Note
+================== ======== ==========================================
+Synthesis          84 s
+Floorplan          14 s
+Power grid         15 s
+Global placement   620 s    timing-driven
+Repair             527 s
+Detailed place     39 s
+Clock tree         736 s    284 leaf delay buffers (release 1.3: 62)
+Global route       760 s
+Detailed route     3,791 s  4 threads, beside ``base_sdc``
+Final              183 s
+ECO                3,330 s  572 cells to SLVT, no ``aclk`` trim, 24
+                            cells in the routed repair, then 36 shift
+                            hold buffers and a second routed repair
+                            (1,429 s)
+================== ======== ==========================================
+
+Run ``base_sdc`` ended with every check passing but ``record``, which
+compared it with release 1.3's record and found the timed endpoints up from
+51,540 to 63,550 and the exceptions down from 6 to 5: the shift session now
+times the 8,166 registers behind the clock gates, and the case analysis on
+``scan_en`` is gone. Its worst slacks were setup +20.1 ps (SS, ``func``) and
+hold +2.1 ps (FF, both modes), 71,435 placed cells, 97.91 mW as signed off.
+
+Run ``release_1_4`` failed one item::
+
+   FAIL  slack        35 of 36 items passed, 388 s
+         fail setup/func/SS: -0.000399 ns (at least 0), l1_req_ready to
+         u_cluster_cache.u_fill_engine.owed_room_q_reg/D; 1 of 24817 endpoints miss
+
+The path runs from the ``l1_req_ready`` input, whose budget is 364 ps,
+through twelve cells to ``owed_room_q``. Synthesis put the request handshake
+into the carry of the 10-bit add and subtract and of the all-ones compare.
+The ECO stage had already taken every cell on it to SLVT, and
+``repair_timing`` on the routed layout made no move (``RSZ-0075
+makeBufferedNet failed`` on each driver). The flow read +0.7 ps after its
+ECO, against sign-off's -0.4 ps, because sign-off's port budget counts from
+a reference register 1.0 ps later. The capture register sits on a leaf
+31 ps before the mean. The RTL now computes each next count from the
+register alone and lets the two handshakes select it (commit 47ce8f9), a
+change that yosys proved equivalent.
+
+The shift session of ``release_1_4`` reaches every register: at SS and FF
+it has 12,035 ``scan_clk`` sinks, and hold and setup paths end at the scan
+input of all 12,032 scan flops and at the data input of 12,035 registers
+(sign-off's ``timing/shift/*/sta.tsv``). ``make check-shift-clocks`` reads
+12,035 of 12,035 shift inputs timed, worst hold 21.6 ps at SS. Shift hold is
++2.7 ps at FF after 36 hold buffers that the ECO stage's shift repair put in.
+
+=========================================== =============== ================
+Figure                                      release_1_3     release_1_4
+=========================================== =============== ================
+Setup, SS / TT / FF (``func``)              +20.4 / +139.5  -0.4 / +136.3
+                                            / +198.2 ps     / +186.3 ps
+Hold, worst (FF)                            +2.5 ps         +2.7 ps (shift)
+Shift setup, SS                             +2,304 ps       +2,097 ps
+Timed endpoints (sign-off)                  51,540          63,668
+Scan flops                                  12,008          12,032
+``clk`` skew at SS, rising edge             38.3 ps         59.6 ps
+Port registers against their mean           18.4 ps         35.9 ps
+Hold buffers                                2,215           2,258
+Placed cells                                71,502          71,810
+Peak-load power as signed off               97.87 mW        98.42 mW
+Clock network power                         14.11 mW        14.49 mW
+IR drop at peak, VDD / VSS                  2.03 / 2.17%    2.04 / 2.05%
+=========================================== =============== ================
+
+What failed or went unchecked:
+
+- Setup at SS in ``func`` misses by 0.4 ps on the path above, which stands
+  in ``signoff/pending``. The RTL that repairs it has not been laid out in
+  this run.
+- The ``clk`` skew at SS is 59.6 ps on the rising edge, over release 1.3's
+  45.5 ps target. A cache leaf (``clkbuf_leaf_46_clk_cache``) lies at
+  382.2 ps, and two of the tree stage's leaf delay buffers hold fill engine
+  skid registers at 437.5 and 441.7 ps; 99% of the registers arrive between
+  390 and 430 ps. The tree stage put in 284 leaf delay buffers, against 62
+  on release 1.3's placement, and this was not looked into further.
+- The hand-off views were not renewed from this layout.

@@ -62,3 +62,7 @@ clock_clean,eco,20.4,0.0,2.5,,,,71502
 x4,global_route,0.0,0.0,10.0,,,,71496
 release_1_3,eco,20.4,0.0,2.5,,0,,71502
 release_1_3,signoff,20.4,,2.5,,0,10179,71502
+base_sdc,eco,20.1,0.0,2.1,,0,,71435
+base_sdc,signoff,20.1,,2.1,,0,10172,71435
+release_1_4,eco,0.7,0.0,2.0,,0,,71810
+release_1_4,signoff,-0.4,-0.4,2.7,,0,10266,71810

@@ -16,6 +16,20 @@ The routed layout of release 1.3 (run `release_1_3`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
+**Main is not signed off.** It repairs two faults of release 1.3. L1 lines
+that were in flight across a core reset are now dropped whatever their
+address, so that a new fill of a cluster that changed in memory no longer
+takes the old lines (Interface, section *L1 request and response*). And
+the `shift` constraints leave `scan_en` free, so that sign-off times the
+registers behind the clock gates, which holding it at 1 had left without a
+clock in that mode. The layout of the first repair (run `release_1_4`,
+commit 5e65afb) passes every sign-off check but one: setup at SS in `func`
+misses by 0.4 ps on a new path from `l1_req_ready` (`signoff/pending`,
+`runs/release.rst`, section *Runs base_sdc and release_1_4*). The RTL of
+commit 47ce8f9 shortens that path and is proved equivalent; its layout has
+not been signed off yet. Until then the figures below are those of release
+1.3, the last signed-off release.
+
 **Release 1.3 is commit 3d7b400.** It has release 1.1's RTL, constraints,
 floorplan, grid and cell placement, with a new clock tree, scan order, hold
 repair and routing, and the testbench of release 1.2.1, locked. From a
@@ -97,7 +111,8 @@ This is one level, so there is no flat timing across a hierarchy to run.
 - Specification, reference model and 155 generated cases (`model/`,
   `tests/cases/`), with the latencies at the ports and both review rounds
   in the review table (DR-1 to DR-19).
-- RTL of every unit at full size (`rtl/`), one lane, frozen at commit 6002aa4.
+- RTL of every unit at full size (`rtl/`), one lane, frozen at commit 6002aa4
+  for release 1.3 and changed for the repairs above up to commit 47ce8f9.
 - Self-checking testbench of twelve runs (`tb/`); coverage and mutants pass.
 - Constraints for the `func` and `shift` modes (`constraints/`).
 - Flow from synthesis to GDS (`Makefile`, `flow/`), from a clean checkout:
@@ -169,9 +184,34 @@ This is one level, so there is no flat timing across a hierarchy to run.
   the manifest, the picture and the integration notes are renewed from
   that run.
 
+- L1 lines owed across a core reset: the fill engine counts the lines that
+  the L1 owes through a core reset and drops that many responses after it,
+  whatever their address; a core reset with an AXI reset clears the count,
+  and requests wait while 1,023 lines are owed. `+test=core_reset` checks
+  ten clusters changed and requested again across a reset, with and
+  without an L1 error on an old line, and the 1,023-line limit
+  (`+test=reset_inflight` runs these alone); they fail on release 1.3's RTL.
+- The `shift` constraints leave `scan_en` free, and sign-off's shift
+  session times the scan input of all 12,032 scan flops (run
+  `release_1_4`; 63,668 timed endpoints against release 1.3's 51,540).
+  `make check-shift-clocks`, part of `make signoff-checks`, requires it of
+  the constraints and fails when `scan_en` is held at 1 (`make
+  checks-selftest`).
+- The interface and specification state the counters' edges, the idle
+  output cycles after short clusters, `CONTROL`'s unnamed bits, the AXI
+  slave's ready after a response, and which lines force an L1 error beat.
+
 ## What is open
 
-`signoff/pending` is empty: every sign-off check passes.
+- Setup at SS in `func` on the layout of the repairs (run `release_1_4`):
+  -0.4 ps on `l1_req_ready` to the fill engine's `owed_room_q`, the one
+  row of `signoff/pending`. The RTL now selects the next owed count by the
+  two handshakes (commit 47ce8f9, proved equivalent with yosys); its layout
+  and sign-off are the next run.
+- On that layout the `clk` skew at SS reads 59.6 ps on the rising edge,
+  over release 1.3's 45.5 ps target, with 284 leaf delay buffers from the
+  tree stage against 62 (`runs/release.rst`). The hand-off views and the
+  reports in `runs/` are still release 1.3's.
 
 - The seven latest leaves of the clock tree, a cache branch on long nets,
   set the window's top; four attempts to bring them forward failed
@@ -231,7 +271,8 @@ Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
 exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
-The RTL is that of commit 6002aa4. `doc/release.rst` (section *Commits
+The RTL is that of commit 47ce8f9, not yet laid out; run `release_1_4`
+laid out commit 5e65afb's. `doc/release.rst` (section *Commits
 and runs*) lists the commit and the runs of every release. Figures of main
 come from run `release_1_3`, a clean checkout of commit d1d6727, whose
 flow, constraints, RTL and bench are those of release 1.3; the release
