@@ -684,3 +684,63 @@ What failed or went unchecked:
   390 and 430 ps. The tree stage put in 284 leaf delay buffers, against 62
   on release 1.3's placement, and this was not looked into further.
 - The hand-off views were not renewed from this layout.
+
+Run owed_select
+---------------
+
+Run ``owed_select`` built commit 47ce8f9, whose fill engine selects the next
+owed count by the two L1 handshakes, from a clean clone with an empty
+``build/``, on 7 threads (detailed routing on 4), alone on the machine for
+most of its stages, with ``signoff run --record``, ``make views
+check-views`` and ``make reports pictures`` started side by side on the
+final layout.
+
+================== ======== ==========================================
+Stage              Time     Note
+================== ======== ==========================================
+Synthesis          94 s
+Global placement   566 s    timing-driven
+Repair             422 s
+Clock tree         693 s    6 leaf delay buffers, leaves from 436.1 to
+                            480.0 ps on estimates at SS
+Global route       745 s    +0.1 ps at SS after repair
+Detailed route     3,713 s  -6.8 ps at SS (``tst0_ready`` to the
+                            output FIFO)
+Final              203 s
+ECO                2,084 s  620 cells to SLVT, no ``aclk`` trim, one
+                            routed hold repair, no shift repair needed
+================== ======== ==========================================
+
+The owed-count path is gone from the worst paths at every stage, and the
+tree is tighter than in ``release_1_4``: the ``clk`` registers lie at 385.0
+to 427.2 ps at SS, ``aclk`` 18.9 ps ahead, port registers within 24.7 ps of
+the mean. The flow's ECO read setup +0.4 ps at SS and hold +5.0 ps at FF.
+Sign-off failed one item again::
+
+   FAIL  slack        35 of 36 items passed, 352 s
+         fail setup/func/SS: -0.00088 ns (at least 0), req_valid to
+         u_cluster_cache.req_ready_q_reg/D; 1 of 24817 endpoints miss
+
+The path is release 1.3's: the request queue's ready register behind the
+``req_valid`` input. Its cause is common to both runs. The budgets of the
+input ports count from the register nearest the mean ``clk`` arrival,
+which lies on a lane tree (432.4 ps at SS here), while the registers that
+capture ``req_valid``, ``l1_req_ready`` and ``l1_rsp_valid`` sit on the
+ungated register tree, whose leaves arrive 28 to 39 ps before the mean
+(``req_ready_q`` at 363.3 ps, ``owed_room_q`` in ``release_1_4`` at
+374.9 ps). Release 1.3 had 20 ps of setup to spare on these paths; both new
+placements have none. The flow reads them about 1.2 ps better than sign-off
+(+0.4 against -0.9 ps here, +0.7 against -0.4 ps in ``release_1_4``), so its
+ECO stage, which repairs setup only below 0 ps, leaves them. Three fixes
+are open for the next run, none of them tried yet: bring those leaves up to
+the mean at the tree stage, repair setup in the ECO stage to a margin of a
+few picoseconds on the routed layout, or shorten the logic behind the
+ready register as was done for the owed count.
+
+What failed or went unchecked:
+
+- Setup at SS in ``func`` misses by 0.9 ps (``signoff/pending``). The
+  rest of the sign-off run, the project's checks, the views and their
+  checks on this layout were not finished before the session's end, and
+  their results are not recorded.
+- ``signoff run --release`` was not run.

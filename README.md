@@ -23,12 +23,16 @@ takes the old lines (Interface, section *L1 request and response*). And
 the `shift` constraints leave `scan_en` free, so that sign-off times the
 registers behind the clock gates, which holding it at 1 had left without a
 clock in that mode. The layout of the first repair (run `release_1_4`,
-commit 5e65afb) passes every sign-off check but one: setup at SS in `func`
-misses by 0.4 ps on a new path from `l1_req_ready` (`signoff/pending`,
-`runs/release.rst`, section *Runs base_sdc and release_1_4*). The RTL of
-commit 47ce8f9 shortens that path and is proved equivalent; its layout has
-not been signed off yet. Until then the figures below are those of release
-1.3, the last signed-off release.
+commit 5e65afb) passed every sign-off check but one: setup at SS in `func`
+missed by 0.4 ps on a new path from `l1_req_ready` (`runs/release.rst`,
+section *Runs base_sdc and release_1_4*). The RTL of commit 47ce8f9
+shortens that path and is proved equivalent. Its layout (run
+`owed_select`) misses setup at SS by 0.9 ps on release 1.3's path from
+`req_valid` to the request queue's ready register, the one row of
+`signoff/pending`, because the registers behind the request and L1 inputs
+sit on leaves 28 to 39 ps before the mean that the input budgets count from
+(section *Run owed_select*). Until that is closed the figures below are
+those of release 1.3, the last signed-off release.
 
 **Release 1.3 is commit 3d7b400.** It has release 1.1's RTL, constraints,
 floorplan, grid and cell placement, with a new clock tree, scan order, hold
@@ -203,15 +207,20 @@ This is one level, so there is no flat timing across a hierarchy to run.
 
 ## What is open
 
-- Setup at SS in `func` on the layout of the repairs (run `release_1_4`):
-  -0.4 ps on `l1_req_ready` to the fill engine's `owed_room_q`, the one
-  row of `signoff/pending`. The RTL now selects the next owed count by the
-  two handshakes (commit 47ce8f9, proved equivalent with yosys); its layout
-  and sign-off are the next run.
-- On that layout the `clk` skew at SS reads 59.6 ps on the rising edge,
-  over release 1.3's 45.5 ps target, with 284 leaf delay buffers from the
-  tree stage against 62 (`runs/release.rst`). The hand-off views and the
-  reports in `runs/` are still release 1.3's.
+- Setup at SS in `func` on the layout of main's RTL (run `owed_select`):
+  -0.9 ps on `req_valid` to `u_cluster_cache.req_ready_q`, the one row of
+  `signoff/pending`; the flow's ECO read +0.4 ps. The registers behind the
+  request and L1 inputs sit on the ungated register tree 28 to 39 ps
+  before the mean `clk` arrival that the input budgets count from, and
+  the ECO stage repairs setup only below 0 ps. Bringing those leaves to the
+  mean at the tree stage, or an ECO setup margin of a few picoseconds, is
+  the next run; neither is tried yet.
+- The run `release_1_4` before it missed by 0.4 ps on the owed count's path
+  from `l1_req_ready`, which commit 47ce8f9 shortened; its `clk` skew at SS
+  read 59.6 ps on the rising edge with 284 leaf delay buffers, against 6 in
+  `owed_select` (`runs/release.rst`).
+- The hand-off views, `runs/signoff.csv` and the reports in `runs/` are
+  still release 1.3's, since neither new layout is signed off.
 
 - The seven latest leaves of the clock tree, a cache branch on long nets,
   set the window's top; four attempts to bring them forward failed
@@ -271,8 +280,8 @@ Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
 exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
-The RTL is that of commit 47ce8f9, not yet laid out; run `release_1_4`
-laid out commit 5e65afb's. `doc/release.rst` (section *Commits
+The RTL is that of commit 47ce8f9, laid out in run `owed_select`, which
+is not signed off; run `release_1_4` laid out commit 5e65afb's. `doc/release.rst` (section *Commits
 and runs*) lists the commit and the runs of every release. Figures of main
 come from run `release_1_3`, a clean checkout of commit d1d6727, whose
 flow, constraints, RTL and bench are those of release 1.3; the release
