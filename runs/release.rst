@@ -739,8 +739,14 @@ ready register as was done for the owed count.
 
 What failed or went unchecked:
 
-- Setup at SS in ``func`` misses by 0.9 ps (``signoff/pending``). The
-  rest of the sign-off run, the project's checks, the views and their
-  checks on this layout were not finished before the session's end, and
-  their results are not recorded.
-- ``signoff run --release`` was not run.
+- Setup at SS in ``func`` misses by 0.9 ps (``signoff/pending``). Every
+  other check of the sign-off run passed (``SIGNOFF FAIL hendaye_tcd (not
+  signed off): 27 passed; failed: slack``), with hold +5.0 ps at FF in
+  both modes, shift setup +2,047.7 ps at SS, 71,592 placed cells,
+  97.83 mW as signed off, clock network 13.72 mW, IR drop 2.20%,
+  ``clock_skew_ns`` 42.2 ps and port registers within 24.7 ps of the mean.
+- ``make views check-views`` stopped at once, because it computed the
+  stage stamps at the same moment as the ``make reports`` started beside
+  it (a missing ``1_synth.stamp``), so the views of this layout were not
+  built. ``make signoff-checks`` and ``signoff run --release`` were not run
+  on it.

@@ -67,4 +67,4 @@ base_sdc,signoff,20.1,,2.1,,0,10172,71435
 release_1_4,eco,0.7,0.0,2.0,,0,,71810
 release_1_4,signoff,-0.4,-0.4,2.7,,0,10266,71810
 owed_select,eco,0.4,0.0,5.0,,0,,
-owed_select,signoff,-0.9,-0.9,,,,,
+owed_select,signoff,-0.9,-0.9,5.0,,0,10239,71592
