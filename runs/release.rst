@@ -745,8 +745,16 @@ What failed or went unchecked:
   both modes, shift setup +2,047.7 ps at SS, 71,592 placed cells,
   97.83 mW as signed off, clock network 13.72 mW, IR drop 2.20%,
   ``clock_skew_ns`` 42.2 ps and port registers within 24.7 ps of the mean.
-- ``make views check-views`` stopped at once, because it computed the
-  stage stamps at the same moment as the ``make reports`` started beside
-  it (a missing ``1_synth.stamp``), so the views of this layout were not
-  built. ``make signoff-checks`` and ``signoff run --release`` were not run
-  on it.
+- ``make views check-views`` and ``make reports pictures``, started side
+  by side, both stopped at once because they computed the stage stamps at
+  the same moment (a missing ``1_synth.stamp``), and make deleted the
+  build's ``1_synth.v``. ``make -o build/flow/11_eco.odb pictures
+  reports`` then made the picture and the clock, hold, cell and SRAM clock
+  reports, which are in ``runs/owed_select/``: the ``clk`` skew is 42.2 ps
+  at SS on the rising edge (35.2 at TT, 33.7 at FF), ``aclk`` 18.8 ps
+  ahead, and 2,405 hold buffers. The views of this layout were not built,
+  and ``make signoff-checks``, ``make clock-sinks``, ``make clock-drive``
+  and ``signoff run --release`` were not run on it. ``make checks-selftest``
+  passed on its build, where the shift-clock case, with ``scan_en`` held at
+  1 on the placed database, failed as it must with 8,262 untimed shift
+  inputs.

@@ -219,8 +219,10 @@ This is one level, so there is no flat timing across a hierarchy to run.
   from `l1_req_ready`, which commit 47ce8f9 shortened; its `clk` skew at SS
   read 59.6 ps on the rising edge with 284 leaf delay buffers, against 6 in
   `owed_select` (`runs/release.rst`).
-- The hand-off views, `runs/signoff.csv` and the reports in `runs/` are
-  still release 1.3's, since neither new layout is signed off.
+- The hand-off views, `runs/signoff.csv`, the picture and the reports at
+  the top of `runs/` are still release 1.3's, since neither new layout is
+  signed off. The picture and reports of `owed_select` are in
+  `runs/owed_select/`; its views were not built.
 
 - The seven latest leaves of the clock tree, a cache branch on long nets,
   set the window's top; four attempts to bring them forward failed
