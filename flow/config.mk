@@ -109,7 +109,13 @@ export MAX_FANOUT         := 16
 # with 17 setup buffers against 43, and no overflow in either
 GPL_TIMING_DRIVEN         := 1
 GPL_ROUTABILITY_DRIVEN    := 0
-export SETUP_MARGIN       := 0
+# Setup margin of the repairs at placement, at the tree stage and after
+# global route. At 0 every repair stopped at a worst slack of 0.1 ps, and on
+# the routed layout the input paths, whose budgets count from the register
+# nearest the mean clock arrival, kept none: sign-off read -0.9 ps on
+# req_valid and +2.7 ps on tst0_ready in run owed_select, where the ECO read
+# +0.4 ps, and the ECO's resizer could not mend a routed path of that depth.
+export SETUP_MARGIN       := 10
 # Hold margins. At a 20 ps margin everywhere, the run of the frozen netlist
 # placed 16,686 hold buffers, 11,459 of them on the scan hops between
 # neighbouring flops; without their buffers only 758 of the 11,976 hops
