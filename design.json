@@ -18,6 +18,7 @@
     "rtl/tcd_lane.sv",
     "rtl/tcd_slot_table.sv",
     "rtl/tcd_request_queue.sv",
+    "rtl/tcd_late_select.sv",
     "rtl/tcd_fill_engine.sv",
     "rtl/tcd_cache_arbiter.sv",
     "rtl/tcd_cache_ram.sv",

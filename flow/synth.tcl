@@ -27,7 +27,10 @@ foreach cell [tee -q -s result.string select -list $top/t:tcd_pass_pipe*] {
 }
 close $out
 
-# Run the coarse steps and flatten
+# Keep the late selects as modules of their own until the logic is mapped,
+# so that ABC cannot merge their late selects into the logic that computes
+# their values, and run the coarse steps and flatten the rest
+setattr -mod -set keep_hierarchy 1 tcd_late_select*
 synth -top $top -flatten -run :fine -noabc -nofsm -extra-map $::env(LCU_MAP)
 synth -top $top -run fine: -noabc -extra-map $::env(LCU_MAP)
 chformal -remove
@@ -58,7 +61,9 @@ close $constr
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty {*}$dont_use \
   -constr $build/abc.constr -D $::env(CLOCK_PERIOD)
 
-# Clean up and tie constants
+# Flatten the late selects, clean up and tie constants
+setattr -mod -unset keep_hierarchy tcd_late_select*
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)

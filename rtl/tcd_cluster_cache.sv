@@ -124,20 +124,38 @@ module tcd_cluster_cache
   end
 
   // Accept a request only if the queue and a victim are still free for it
-  // after the lookups already under way.
+  // after the lookups already under way. Both outcomes are computed without
+  // this cycle's accept, which then selects one, because req_valid arrives
+  // late in the cycle.
+  logic [3:0] held_idle;
+  logic [3:0] held_accept;
   logic [3:0] held_next;
-  logic [2:0] victims_needed;
+  logic [2:0] victims_idle;
+  logic       ready_idle;
+  logic       ready_accept;
+  logic       ready_next;
 
-  assign held_next = entries + 4'(take_valid) + 4'(lookup_valid_q) + 4'(accept)
-                     - 4'(dispatch != '0);
-  assign victims_needed = 3'(take_valid) + 3'(lookup_valid_q) + 3'(accept);
+  assign held_idle = entries + 4'(take_valid) + 4'(lookup_valid_q) - 4'(dispatch != '0);
+  assign held_accept = held_idle + 4'd1;
+  assign victims_idle = 3'(take_valid) + 3'(lookup_valid_q);
+  assign ready_idle = held_idle < 4'(QUEUE_DEPTH) && free_slots > victims_idle;
+  assign ready_accept = held_accept < 4'(QUEUE_DEPTH) && free_slots > victims_idle + 3'd1;
+
+  tcd_late_select #(
+    .WIDTH   (5),
+    .SELECTS (1)
+  ) u_accept_select (
+    .select   (accept),
+    .values   ({{ready_accept, held_accept}, {ready_idle, held_idle}}),
+    .selected ({ready_next, held_next})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready_q <= 1'b1;
       queue_count <= '0;
     end else begin
-      req_ready_q <= held_next < 4'(QUEUE_DEPTH) && free_slots > victims_needed;
+      req_ready_q <= ready_next;
       queue_count <= held_next;
     end
   end

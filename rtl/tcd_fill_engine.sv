@@ -175,31 +175,27 @@ module tcd_fill_engine
   logic [OWED_BITS-1:0] owed_up;
   logic [OWED_BITS-1:0] owed_down;
   logic [OWED_BITS-1:0] owed_both;
+  logic                 room_up;
+  logic                 room_held;
 
   assign owed_up = owed_q + OWED_BITS'(1);
   assign owed_down = owed_q - OWED_BITS'(owed_q != '0);
   assign owed_both = owed_q == '0 ? OWED_BITS'(1) : owed_q;
+  assign room_up = owed_q != ~OWED_BITS'(1);
+  assign room_held = owed_q != '1;
 
-  always_comb begin
-    case ({request_handshake, response_handshake})
-      2'b10: begin
-        owed_next = owed_up;
-        owed_room_next = owed_q != ~OWED_BITS'(1);
-      end
-      2'b01: begin
-        owed_next = owed_down;
-        owed_room_next = 1'b1;
-      end
-      2'b11: begin
-        owed_next = owed_both;
-        owed_room_next = owed_q != '1;
-      end
-      default: begin
-        owed_next = owed_q;
-        owed_room_next = owed_q != '1;
-      end
-    endcase
-  end
+  // indexed by {request_handshake, response_handshake}
+  tcd_late_select #(
+    .WIDTH   (OWED_BITS + 1),
+    .SELECTS (2)
+  ) u_owed_select (
+    .select   ({request_handshake, response_handshake}),
+    .values   ({{room_held, owed_both},
+                {room_up, owed_up},
+                {1'b1, owed_down},
+                {room_held, owed_q}}),
+    .selected ({owed_room_next, owed_next})
+  );
 
   always_ff @(posedge clk) begin
     if (!both_rst_n) begin
@@ -233,14 +229,30 @@ module tcd_fill_engine
     end
   end
 
-  // Lines requested and not yet returned
+  // Lines requested and not yet returned. The late request handshake
+  // selects between the two counts, as for the owed count.
   logic [8:0] outstanding_q;
+  logic [8:0] outstanding_held;
+  logic [8:0] outstanding_up;
+  logic [8:0] outstanding_next;
+
+  assign outstanding_held = outstanding_q - 9'(fill_valid);
+  assign outstanding_up = outstanding_held + 9'd1;
+
+  tcd_late_select #(
+    .WIDTH   (9),
+    .SELECTS (1)
+  ) u_outstanding_select (
+    .select   (request_fire),
+    .values   ({outstanding_up, outstanding_held}),
+    .selected (outstanding_next)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= '0;
     end else begin
-      outstanding_q <= outstanding_q + 9'(request_fire) - 9'(fill_valid);
+      outstanding_q <= outstanding_next;
     end
   end
 
