@@ -758,3 +758,67 @@ What failed or went unchecked:
   passed on its build, where the shift-clock case, with ``scan_en`` held at
   1 on the placed database, failed as it must with 8,262 untimed shift
   inputs.
+
+Run repair_margin
+-----------------
+
+Run ``repair_margin`` took commit bb5a449, which repairs setup to a 10 ps
+margin at placement, the tree stage and global route, and reused the
+synthesis, floorplan and global placement of ``owed_select``, whose content
+stamps are unchanged by that commit, on the same thread counts.
+
+================== ==========================================
+Stage              Result
+================== ==========================================
+Repair             +10.2 ps at SS
+Clock tree         +9.9 ps at SS
+Global route       -16.9 ps at SS after setup repair (``RSZ-0062``),
+                   -20.2 ps after hold repair, on ``l1_req_ready`` to
+                   ``u_cluster_cache.u_fill.owed_q[9]``
+================== ==========================================
+
+The margin held through the tree stage and was lost at global route on the
+owed count's path, the one that commit 47ce8f9 had shortened. Its capture
+register sits at 413.4 ps on the global route's estimates, against the
+reference register's 498.8 ps. Reading the synthesized netlist showed why:
+ABC had merged ``l1_req_ready`` and ``l1_rsp_valid`` back into the owed
+count's adder, 15 levels from ``l1_req_ready`` to ``owed_q``, so the select
+of 47ce8f9 no longer stood at the end of the logic. ``req_valid`` reached
+``req_ready_q`` through 10 levels. The run was in detailed routing when the
+machine was restarted, which ended it; its layout was not finished and is
+not signed off.
+
+Run late_select
+---------------
+
+Commit 30c7e88 puts each late select into a module of its own,
+``tcd_late_select``, which synthesis keeps apart until the logic is mapped
+and flattens after, so that ABC cannot merge the late inputs back into the
+logic that computes the selected values. It selects the request queue's
+ready and count by the accept, the owed count and its room by the two L1
+handshakes, and the outstanding count by the request handshake. On the
+synthesized netlist with ideal clocks at SS the worst paths from the ports
+read:
+
+================== ======================== ========================
+Input              Commit 47ce8f9           Commit 30c7e88
+================== ======================== ========================
+``req_valid``      11 levels, +157.4 ps     7 levels, +224.4 ps
+``l1_req_ready``   15 levels, +82.1 ps      11 levels, +139.9 ps
+``l1_rsp_valid``   14 levels, +95.4 ps      6 levels, +273.8 ps
+================== ======================== ========================
+
+Synthesis gives 65,054 cells against 64,718. yosys ``equiv_make``,
+``equiv_simple`` and ``equiv_induct`` prove the cluster cache with its fill
+engine equal to that of 47ce8f9 (10,060 cells proven); with the outstanding
+select's two values swapped the same script leaves 9 cells unproven and
+fails.
+
+A first build of 30c7e88 from a clean clone with an empty ``build/`` read
++10.2 ps at SS after repair, +10.1 ps after the tree stage (2 leaf delay
+buffers) and +9.5 ps at SS after global route, with hold at +10.0 ps at FF,
+the ``clk`` leaves at 433.6 to 476.7 ps at SS on the global route's
+estimates and the port registers within 21.8 ps of the mean. A machine
+restart ended it during detailed routing, and its scratch folder was lost,
+so the run was started again from a clean clone of 30c7e88 with an empty
+``build/``.

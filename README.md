@@ -31,8 +31,13 @@ shortens that path and is proved equivalent. Its layout (run
 `req_valid` to the request queue's ready register, the one row of
 `signoff/pending`, because the registers behind the request and L1 inputs
 sit on leaves 28 to 39 ps before the mean that the input budgets count from
-(section *Run owed_select*). Until that is closed the figures below are
-those of release 1.3, the last signed-off release.
+(section *Run owed_select*). Commit bb5a449 repairs setup to a 10 ps
+margin before routing, and commit 30c7e88 keeps the late selects of the
+request queue and the fill engine apart from the logic before them through
+synthesis, proved equivalent; their layout is run `late_select` (sections
+*Run repair_margin* and *Run late_select*). Until a layout of main is
+signed off the figures below are those of release 1.3, the last signed-off
+release.
 
 **Release 1.3 is commit 3d7b400.** It has release 1.1's RTL, constraints,
 floorplan, grid and cell placement, with a new clock tree, scan order, hold
@@ -116,7 +121,7 @@ This is one level, so there is no flat timing across a hierarchy to run.
   `tests/cases/`), with the latencies at the ports and both review rounds
   in the review table (DR-1 to DR-19).
 - RTL of every unit at full size (`rtl/`), one lane, frozen at commit 6002aa4
-  for release 1.3 and changed for the repairs above up to commit 47ce8f9.
+  for release 1.3 and changed for the repairs above up to commit 30c7e88.
 - Self-checking testbench of twelve runs (`tb/`); coverage and mutants pass.
 - Constraints for the `func` and `shift` modes (`constraints/`).
 - Flow from synthesis to GDS (`Makefile`, `flow/`), from a clean checkout:
@@ -212,9 +217,11 @@ This is one level, so there is no flat timing across a hierarchy to run.
   `signoff/pending`; the flow's ECO read +0.4 ps. The registers behind the
   request and L1 inputs sit on the ungated register tree 28 to 39 ps
   before the mean `clk` arrival that the input budgets count from, and
-  the ECO stage repairs setup only below 0 ps. Bringing those leaves to the
-  mean at the tree stage, or an ECO setup margin of a few picoseconds, is
-  the next run; neither is tried yet.
+  the ECO stage repairs setup only below 0 ps. Run `repair_margin`, with a
+  10 ps repair margin before routing, read -20.2 ps at global route on the
+  owed count's path, since synthesis had merged 47ce8f9's select back into
+  the count's adder; commit 30c7e88 keeps the selects apart, and its layout
+  (run `late_select`) is not yet signed off.
 - The run `release_1_4` before it missed by 0.4 ps on the owed count's path
   from `l1_req_ready`, which commit 47ce8f9 shortened; its `clk` skew at SS
   read 59.6 ps on the rising edge with 284 leaf delay buffers, against 6 in
@@ -282,8 +289,9 @@ Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
 exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
-The RTL is that of commit 47ce8f9, laid out in run `owed_select`, which
-is not signed off; run `release_1_4` laid out commit 5e65afb's. `doc/release.rst` (section *Commits
+The RTL is that of commit 30c7e88, laid out in run `late_select`, which
+is not yet signed off; runs `owed_select` and `release_1_4` laid out
+commits 47ce8f9 and 5e65afb. `doc/release.rst` (section *Commits
 and runs*) lists the commit and the runs of every release. Figures of main
 come from run `release_1_3`, a clean checkout of commit d1d6727, whose
 flow, constraints, RTL and bench are those of release 1.3; the release
