@@ -10,10 +10,10 @@ traversal unit's node-return bus crosses the block from west to east in two
 cycles.
 
 Unless a figure names another run, the figures below come from run
-``release_1_3``, the sign-off of release 1.3 (*Release notes*). Release 1.3
-keeps the outline, pins, macro placement, power grid and cell placement of
-releases 1.0 and 1.1, and has a new clock tree, hold repair and routing, so
-its clock insertion delays, models and power differ from theirs.
+``late_select``, the sign-off of release 1.4 (*Release notes*). Release 1.4
+keeps the outline, pins, macro placement and power grid of the earlier
+releases, and its cells are placed, clocked and routed anew, so its clock
+insertion delays, models and power differ from theirs.
 
 Placement
 ---------
@@ -36,7 +36,7 @@ Views
 layout, and ``make signoff`` builds and checks them after the sign-off run.
 ``make views`` also writes ``manifest.csv`` beside them, with each file's
 size and SHA-256 checksum and the commit and run that made it;
-``runs/release_manifest.csv`` is that list for release 1.1.
+``runs/release_manifest.csv`` is that list for release 1.4.
 
 ============================= ============== ==============================================================
 File                          Format         Contents
@@ -68,25 +68,25 @@ delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 side of every interface and the constraints' port budgets, and compares the
 boundary slack with the flat block's at each corner.
 
-The comparison of run ``release_1_3``, worst boundary slack in ps, the
+The comparison of run ``late_select``, worst boundary slack in ps, the
 flat block first and the model after it, at SS:
 
 =================== ======== ================= =================
 Interface           Side     Setup             Hold
 =================== ======== ================= =================
-Request and L1      in       84.1 / 84.1       12.7 / 12.7
-Request and L1      out      83.8 / 82.3       131.6 / 132.8
-Passing bus         in       159.4 / 159.4     58.9 / 58.9
-Passing bus         out      165.6 / 163.6     133.5 / 134.7
-Tester              in       68.4 / 68.4       31.8 / 31.8
-Tester              out      83.6 / 81.9       74.2 / 75.4
-AXI4-Lite           in       364.2 / 364.2     26.5 / 26.5
-AXI4-Lite           out      734.2 / 732.6     82.6 / 83.7
-Scan ports          in       no setup path     7.0 / 7.0
-Scan ports          out      no setup path     84.8 / 86.1
+Request and L1      in       60.7 / 60.7       25.1 / 25.1
+Request and L1      out      56.8 / 55.5       131.7 / 132.9
+Passing bus         in       162.7 / 162.7     68.5 / 68.5
+Passing bus         out      180.3 / 178.5     122.5 / 123.8
+Tester              in       67.7 / 67.7       58.0 / 58.0
+Tester              out      90.7 / 89.2       73.8 / 75.0
+AXI4-Lite           in       429.5 / 429.5     24.6 / 24.6
+AXI4-Lite           out      730.4 / 728.8     81.4 / 82.6
+Scan ports          in       no setup path     11.5 / 11.5
+Scan ports          out      no setup path     74.2 / 75.5
 =================== ======== ================= =================
 
-At TT and FF, and in ``shift``, the model is within 2 ps of the flat
+At TT and FF, and in ``shift``, the model is within 2.0 ps of the flat
 block on every interface, and the check allows 5 ps.
 
 The SRAM macros are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``,
@@ -133,7 +133,7 @@ rising edges of the two clocks are aligned at the pins. Any skew that you add
 between the two pins comes out of the slack of the paths between the two
 clocks. Inside the block the ``aclk`` tree is delayed at its root so that its
 mean insertion is within 30 ps of the ``clk`` tree's at the slow corner: it
-runs 19.5 ps ahead of ``clk`` at SS, so that in ``shift``, where the scan clock
+runs 18.9 ps ahead of ``clk`` at SS, so that in ``shift``, where the scan clock
 reaches the ``aclk`` root later, the ``aclk`` registers stay inside the spread
 of the others. The constraints use 27 ps setup and 8 ps hold uncertainty on
 each clock.
@@ -141,10 +141,11 @@ each clock.
 The constraints drive each clock pin with a ``BUFx2_ASAP7_75t_R`` (146 ps
 transition at the ``clk`` pin at SS). ``make clock-drive`` times the layout
 again with stronger drivers on ``clk`` and ``aclk``, in one session at SS
-and FF (``runs/clock_drive.csv``, run ``release_1_3``): the worst setup at
-SS stays at +20.4 ps, since it no longer starts at an input, and the worst
-hold inside the block at FF moves from +2.5 ps with ``BUFx2`` to +2.4 with
-``BUFx4`` and +2.3 with ``BUFx12f`` and ``BUFx24``.
+and FF (``runs/clock_drive.csv``, run ``late_select``): the worst setup at
+SS moves from +23.4 ps with ``BUFx2`` to +24.1 ps with ``BUFx4``,
+``BUFx12f`` and ``BUFx24``, and the worst hold inside the block at FF stays
+at +4.1 ps. This session reads setup 0.7 ps below sign-off's +24.1 ps with
+the constraints' own driver.
 
 Your chip's clock tree must balance these insertion delays, from the pin to
 the registers' clock pins, measured on the routed, extracted block
@@ -153,9 +154,9 @@ the registers' clock pins, measured on the routed, extracted block
 =========== ============== =========================== =========================== ===========================
 Mode        Clock          SS mean (min to max)        TT mean (min to max)        FF mean (min to max)
 =========== ============== =========================== =========================== ===========================
-``func``    ``clk``        392.9 ps (376.2 to 414.6)   288.4 ps (273.0 to 311.4)   230.5 ps (215.5 to 254.5)
-``func``    ``aclk``       373.4 ps (372.6 to 374.3)   274.5 ps (273.7 to 275.4)   216.5 ps (215.6 to 217.4)
-``shift``   ``scan_clk``   418.6 ps (401.9 to 440.3)   308.2 ps (292.8 to 331.2)   247.7 ps (232.8 to 271.7)
+``func``    ``clk``        394.0 ps (374.1 to 414.2)   289.2 ps (272.4 to 308.8)   231.0 ps (214.2 to 253.4)
+``func``    ``aclk``       375.1 ps (374.4 to 375.6)   275.2 ps (274.5 to 275.8)   216.8 ps (216.1 to 217.4)
+``shift``   ``scan_clk``   428.5 ps (408.6 to 448.6)   316.0 ps (299.2 to 335.6)   254.7 ps (238.0 to 277.2)
 =========== ============== =========================== =========================== ===========================
 
 The ranges include the SRAM clock pins. The tree clocks each SRAM a little
@@ -163,8 +164,8 @@ before the registers that send to it, inside the registers' spread
 (*Hendaye-TCD specification*, section *Clocks and modes*), and the spread
 of each clock at each corner is within 5% of the ``clk`` period (45.5 ps).
 The port budgets count from the mean clock arrival, which sign-off reads as
-392.9 ps (``clk``) and 373.4 ps (``aclk``) at SS, 288.4 and 274.5 ps at TT,
-and 230.5 and 216.5 ps at FF.
+394.1 ps (``clk``) and 375.1 ps (``aclk``) at SS, 289.2 and 275.2 ps at TT,
+and 231.0 and 216.8 ps at FF.
 
 Resets
 ------
@@ -204,13 +205,15 @@ timed.
 
 The block's constraints drive each input with a ``BUFx2_ASAP7_75t_R`` and load
 each output with 5 fF, and the input hold checks are met with that driver's
-delay. The models, with ideal inputs, show the inputs' hold margin without
-it: in ``func`` the request and L1 inputs hold by 2.6 ps at FF and the passing
-bus inputs by 2.9 ps, and in ``shift``, where the budgets count from
-``scan_clk``, the AXI4-Lite inputs miss hold by up to 24.7 ps at SS.
-Drive each input from a register whose clock-to-output
-covers this, which any of the kit's flops does, or time the path with the
-early model.
+delay. In the wrapper of ``make check-views``, where one of the kit's flops
+(``DFFHQNx1``, clocked through one ``BUFx2`` from the clock pin) drives each
+input with no other logic, the inputs hold at the worst corner by 11.7 ps
+(request and L1, FF), 23.9 ps (passing bus, FF), 31.7 ps (tester, FF) and
+6.3 ps (AXI4-Lite, FF) in ``func``, and by 1.9 ps (scan inputs, SS),
+6.7 ps (request and L1, FF) and 7.4 ps (AXI4-Lite, SS) in ``shift`` (run
+``late_select``). Drive each
+input from a register whose clock-to-output covers this, which any of the
+kit's flops does, or time the path with the early model.
 
 Tester ports
 ------------
@@ -248,7 +251,7 @@ Port             Width  Use
 ``scan_out``     32     One output per chain
 ================ ====== ==========================================================
 
-The block has 32 chains of 375 or 376 flops (12,008 in all). All registers are on the chains,
+The block has 32 chains of 376 flops (12,032 in all). All registers are on the chains,
 and the SRAM macros are not. The flops have only an inverting output, so the
 data inverts at each flop, and the chain order and its inversions are those
 of the delivered netlist. Lockup latches (``scan_lockup_*``) stand where a
@@ -300,16 +303,16 @@ The specification counts each ``fakeram_256x128`` at 4 mW and each
 window each cache bank is enabled in 99.4% of cycles (92.2% of cycles
 write), and each vertex-store macro reads in every cycle and writes in
 41.6%, so the full figure applies. Budget your chip's power with this split
-(run ``release_1_3``, SRAM figures are estimates):
+(run ``late_select``, SRAM figures are estimates):
 
 =============================================== ========================
 Share of peak-load power                        Power
 =============================================== ========================
-Standard cells, passing bus excluded            38.29 mW (56.9%)
+Standard cells, passing bus excluded            38.19 mW (56.8%)
 SRAM macros, 4 x 4 mW and 3 x 2 mW              22.00 mW (32.7%)
-Passing bus (4,036 cells: registers,            7.02 mW (10.4%)
+Passing bus (4,035 cells: registers,            7.00 mW (10.4%)
 repeaters, hold buffers and their clock)
-Total                                           67.31 mW
+Total                                           67.19 mW
 =============================================== ========================
 
 The sign-off run adds the specification's figure to each macro's own
@@ -321,12 +324,12 @@ counted twice there:
 Macro                  Instances View, each       Added, each      Sign-off, all
 ====================== ========= ================ ================ ================
 ``fakeram_256x128``    4         3.07 to 3.08 mW  4.00 mW          28.29 mW
-``fakeregfile_128x64`` 3         6.08 to 6.09 mW  2.00 mW          24.26 mW
+``fakeregfile_128x64`` 3         6.08 to 6.10 mW  2.00 mW          24.26 mW
 All seven                        30.56 mW         22.00 mW         52.56 mW
 ====================== ========= ================ ================ ================
 
-With the SRAMs at 52.56 mW the sign-off total is 97.87 mW (cells 38.29 mW,
-passing bus 7.02 mW). ``make signoff-checks`` prints both splits and each
+With the SRAMs at 52.56 mW the sign-off total is 97.75 mW (cells 38.19 mW,
+passing bus 7.00 mW). ``make signoff-checks`` prints both splits and each
 macro's share, and fails when the power table lacks a macro or the parts do
 not add up to the run's total.
 
@@ -334,7 +337,7 @@ The limit is 3% per rail at 1.25 times peak-load power, which is 2.4% at peak
 load because static drop is linear in current. At the typical supply of
 0.70 V that is 16.8 mV at peak load and 21 mV at 1.25 times peak load. The
 grid is signed off on these figures, measured at the sign-off total of
-97.87 mW. That load is 30.56 mW above the specification's count, all of it
+97.75 mW. That load is 30.56 mW above the specification's count, all of it
 drawn at the seven macros, so the drops are conservative for the peak load
 that the specification defines:
 
@@ -342,7 +345,7 @@ that the specification defines:
 Rail       Limit at peak load      Drop at peak load       Drop at 1.25 times
 ========== ======================= ======================= =======================
 VDD        16.8 mV (2.4%)          14.2 mV (2.03%)         17.8 mV (2.54%)
-VSS        16.8 mV (2.4%)          15.2 mV (2.17%)         19.0 mV (2.71%)
+VSS        16.8 mV (2.4%)          14.3 mV (2.04%)         17.9 mV (2.55%)
 ========== ======================= ======================= =======================
 
 The block's drop is measured from the bump pads down. The drops of the

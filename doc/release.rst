@@ -7,6 +7,7 @@ Commits and runs
 =========== ========= ==================================== ====================
 Release     Commit    Sign-off runs                        Layout
 =========== ========= ==================================== ====================
+1.4         (this)    ``late_select``, end to end          its own
 1.3         3d7b400   ``release_1_3``, end to end          its own
 1.2.1       549747e   ``release_1_2_1``, bench of d0394d7  release 1.1's
 1.2         b8a7825   ``release_1_2``, bench of 6c0357e    release 1.1's
@@ -36,7 +37,79 @@ after release 1.2.1, put the bench's repeated tester and L1 set-up into two
 tasks; in run ``bench_tasks`` every bench log equals ``arb_default``'s but
 for wall times and the line of ``$finish``, and coverage and the mutant
 scores are those of the sign-off runs. CI passed on clean clones of 549747e
-(8 min 16 s) and 8680a05 (8 min 43 s) with an empty home folder.
+(8 min 16 s) and 8680a05 (8 min 43 s) with an empty home folder. Run
+``late_select`` built commit 30c7e88 from synthesis to the ECO stage in
+1 h 37 min, and signed it off on commit 362b654, which only empties
+``signoff/pending``; release 1.4's commit adds the records of that run and
+the documents, none of them an input of a stage or a view.
+
+Release 1.4
+-----------
+
+Release 1.4 repairs two faults of release 1.3 in one change of the block,
+laid out anew by the flow from a clean checkout:
+
+- L1 lines that were in flight across a core reset are dropped whatever
+  their address. The fill engine counts the line requests that the L1 has
+  accepted and not answered through a core reset and drops that many
+  responses after it; a core reset together with an AXI reset clears the
+  count, and requests wait while 1,023 lines are owed (Interface, section
+  *L1 request and response*; Specification, section *Resets*).
+  ``+test=core_reset`` checks ten clusters whose contents change in memory
+  and are requested again across a reset, with and without an L1 error on
+  an old line, and the 1,023-line limit; it fails on release 1.3's RTL.
+- The ``shift`` constraints leave ``scan_en`` free, so that sign-off's
+  shift session gives the registers behind the clock gates their clock and
+  times the scan input of every scan flop. ``make check-shift-clocks``, one
+  of ``make signoff-checks``, requires it and fails with ``scan_en`` held
+  at 1. The shift views are built from these constraints.
+
+The paths that the owed count added, and the input paths that the new
+placement left without margin, are closed by three changes that move no
+function: the fill engine and the request queue compute each next count
+ahead and let the late handshakes select it, in a module that synthesis
+keeps apart until the logic is mapped (proved equivalent with yosys), and
+the repairs before routing work to a 10 ps setup margin.
+
+Run ``late_select`` built it from a clean checkout with an empty
+``build/``: ``make signoff SIGNOFF_ARGS=--record RUN=late_select`` ends
+``SIGNOFF PASS``, ``SIGNOFF CHECKS PASS`` and ``CHECK VIEWS PASS``, and
+``signoff run signoff/hendaye_tcd.toml --release`` on the same build ends
+``SIGNOFF PASS`` (run record *Run late_select*). The runs ``release_1_4``
+and ``owed_select`` before it laid out the repair with less of this work
+and missed setup at SS by 0.4 and 0.9 ps; run ``repair_margin`` was
+stopped in detailed routing. The README names the commit of the release.
+
+=========================================== ===============================
+Figure                                      Release 1.4 (release 1.3)
+=========================================== ===============================
+``clk`` skew, ``func``, SS / TT / FF        40.1 / 36.4 / 39.2 ps (38.3 /
+                                            38.4 / 39.0)
+``scan_clk`` skew, ``shift``, SS / TT / FF  40.1 / 36.4 / 39.2 ps (38.3 /
+                                            38.4 / 39.0)
+``clk`` insertion at SS, min to max (mean)  374.1 to 414.2 (394.0) ps
+                                            (376.2 to 414.6, 392.9)
+``aclk`` mean against ``clk`` at SS         18.9 ps before (19.5 before)
+Hold buffers, area                          2,346, 235.1 um2 (2,215,
+                                            222.0 um2)
+Placed cells                                71,815 (71,502)
+Scan flops, timed endpoints in sign-off     12,032, 63,668 (12,008,
+                                            51,540)
+Clock network power at peak load            13.76 mW (14.11)
+Peak-load power, SRAMs as specified         67.19 mW (67.31)
+Peak-load power as signed off               97.75 mW (97.87)
+Setup slack, SS / TT / FF (``func``)        +24.1 / +134.9 / +188.9 ps
+                                            (+20.4 / +139.5 / +198.2)
+Hold slack, worst (FF, both modes)          +4.1 ps (+2.5)
+Shift setup at SS                           +2,206 ps (+2,304)
+Port registers against their mean (SS)      18.7 ps (18.4), limit 45.5 ps
+Clock-pin slew, SS / TT                     48.4 / 38.7 ps (49.3 / 39.6),
+                                            limit 60 ps at TT
+Static IR drop at peak, VDD / VSS           2.03% / 2.04% (2.03% / 2.17%)
+SLVT cells                                  749 (836)
+Mutants, default draw                       27 of 30, 19 of 20 (27 of 30,
+                                            18 of 20)
+=========================================== ===============================
 
 Release 1.3
 -----------
@@ -261,19 +334,22 @@ Coverage, mutants                           99.6% / 99.3%, 26 of 30
 Open items
 ----------
 
-``signoff/pending`` is empty for every release. Release 1.3 meets each of
+``signoff/pending`` is empty for every release. Release 1.4 meets each of
 its targets; what it leaves open:
 
-- The seven latest leaves of the ``clk`` tree, a branch of the cache on long
-  leaf nets, set the top of the leaf window. Four attempts to bring them
-  forward failed on estimates (``runs/clock_recovery.rst``, section *What
-  was tried and dropped*).
-- The write path into the cache SRAMs holds about half the hold buffers
-  (1,023 of 2,215), against the SRAMs' 50 ps hold time, and the report of
-  hold buffers by group leaves 331 of them on no functional path, since
+- The flow reads input paths about 1 ps better than sign-off, and the ECO
+  stage's routed repair works only below 0 ps, so a layout with less
+  setup margin than release 1.4's +24.1 ps could pass the flow and miss
+  sign-off, as runs ``release_1_4`` and ``owed_select`` did.
+- The registers behind the request and L1 inputs sit on the ungated
+  register tree, earlier than the mean ``clk`` arrival that the input
+  budgets count from; the tree was not changed for them.
+- The write path into the cache SRAMs holds a third of the hold buffers
+  (758 of 2,346), against the SRAMs' 50 ps hold time, and the report of
+  hold buffers by group leaves 320 of them on no functional path, since
   its search stops at eight paths to an endpoint.
-- The ECO stage takes about 23 min, against 4 in release 1.1: its
-  incremental route clears a dozen violations after pin access.
+- The ECO stage took 19 min, against 4 in release 1.1, most of it in the
+  incremental route of its shift hold repair.
 
 In releases 1.0 and 1.1, the route and
 final stages read the constraints before the SPEF, so the input paths of
@@ -297,7 +373,7 @@ Known limits
 - The power grid is signed off for the bump plan of *Integration notes*,
   section *Power grid*, and one placement of the block on it.
 - The mutants' control score moves between sign-off runs: 18 and 19 of 20
-  (bar 14). Sign-off's default draw holds a different control list in
+  (bar 14) on release 1.3's RTL, 19 of 20 in both runs of release 1.4. Sign-off's default draw holds a different control list in
   different runs of the same sources, and one of them holds a counter bit
   that only 2^28 events reach. The bench repeats exactly.
 - Detailed routing runs on 4 threads, because on 7 it outgrew the build

@@ -191,3 +191,19 @@ Second (``--seed 2``), control 17 of 20             17 of 20                   1
 The survivors at commit d0394d7 are default 9, 19, 27 and 97 (and 108 or
 ``request_open`` when the draw holds them) and seed-2 13, 93, 106 and 109,
 each traced above to a cause that no test from the ports can reach.
+
+Run late_select
+---------------
+
+Commit 30c7e88 changed the cluster cache and the fill engine, so the
+default draw holds a different list. In the ``--record`` sign-off of run
+``late_select`` it caught 27 of 30 mutants over all modules and 19 of 20
+in control. Three of the four survivors are the default draw's 19, 27 and
+97 above, now numbered 20, 28 and 98, with the same expressions and the same
+change. The fourth, number 10, inverts ``take_valid`` in the victim count
+of the request queue's ready (``victims_idle``), the expression of the
+former default 9. It was traced by reading the RTL, not by a simulation
+beside it: the count is at most 2 with the mutant and without it, and 3
+with this cycle's accept, while with one lane at least 5 of
+16 slots stay free (*Interface*, section *Cluster request*), so the slot
+term never lowers ``req_ready`` either way, as for the former default 9.

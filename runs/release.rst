@@ -822,3 +822,76 @@ estimates and the port registers within 21.8 ps of the mean. A machine
 restart ended it during detailed routing, and its scratch folder was lost,
 so the run was started again from a clean clone of 30c7e88 with an empty
 ``build/``.
+
+The second build ran every stage from a clean clone of 30c7e88 with an
+empty ``build/``, on 7 threads (detailed routing on 4), alone on the
+machine but for a CI run of the project's test command beside detailed
+routing:
+
+================== ======== ==========================================
+Stage              Time     Note
+================== ======== ==========================================
+Synthesis          70 s     64,903 cells
+Floorplan, grid    27 s
+Global placement   436 s    timing-driven
+Repair             341 s    +10.2 ps at SS
+Detailed placement 23 s
+Clock tree         423 s    2 leaf delay buffers
+Global route       466 s    +9.5 ps at SS, hold +10.0 ps at FF after
+                            repair; shift hold +10.0 ps
+Detailed route     2,738 s  +2.5 ps at SS, 0 violations
+Final              149 s
+ECO                1,157 s  316 cells to SLVT (+23.1 ps at SS), 3
+                            ``aclk`` delay buffers to SLVT, no routed
+                            repair in ``func``, one shift hold buffer
+================== ======== ==========================================
+
+The flow took 5,830 s (1 h 37 min) from synthesis to the ECO stage. Its
+stages repeat the first build's figures wherever both reached them.
+
+The first ``make signoff SIGNOFF_ARGS=--record RUN=late_select``, on
+30c7e88, failed only on the pending row: every slack item passed, and
+sign-off reports a pending row under which nothing fails. Commit 362b654
+empties ``signoff/pending`` and changes no input of a stage or a view. On
+it, in the same build, ``make signoff SIGNOFF_ARGS=--record
+RUN=late_select`` ran ``signoff run`` (``SIGNOFF PASS hendaye_tcd: 28
+passed``, 1,978 s), ``make signoff-checks`` (``SIGNOFF CHECKS PASS``) and
+``make views check-views``, while ``signoff run signoff/hendaye_tcd.toml
+--release`` ran beside it into its own folder (``SIGNOFF PASS hendaye_tcd:
+29 passed``, with the record's 17 figures compared). ``make -o
+build/flow/11_eco.odb reports pictures clock-drive clock-sinks`` ran on the
+final layout during the first sign-off, and ``make clock-power
+RUN=late_select`` after the second.
+
+=========================================== =============== ================
+Figure                                      owed_select     late_select
+=========================================== =============== ================
+Setup, SS / TT / FF (``func``)              -0.9 ps at SS   +24.1 / +134.9
+                                                            / +188.9 ps
+Hold, worst (FF, both modes)                +5.0 ps         +4.1 ps
+Shift setup, SS                             +2,047.7 ps     +2,206.2 ps
+Timed endpoints (sign-off)                  not recorded    63,668
+``clk`` skew at SS, rising edge             42.2 ps         40.1 ps
+Sign-off ``clock_skew_ns``                  42.2 ps         40.0 ps
+Port registers against their mean (SS)      24.7 ps         18.7 ps
+Hold buffers                                2,405           2,346
+Placed cells                                71,592          71,815
+Peak-load power as signed off               97.83 mW        97.75 mW
+Clock network power                         13.72 mW        13.76 mW
+IR drop at peak, VDD / VSS                  2.20% worst     2.03 / 2.04%
+=========================================== =============== ================
+
+The input paths that missed in ``owed_select`` now have margin. In
+sign-off's endpoint table at SS (``timing/func/SS/sta.tsv``) the worst setup
+path is inside the slot table (``stage_forward_q`` to ``stage_victim_q[11]``,
++24.1 ps), and the worst from inputs are ``tst0_ready`` to the output FIFO
+head (+24.6 ps), ``req_valid`` to ``u_cluster_cache.busy`` (+25.0 ps) and
+``l1_req_ready`` to the fill engine's ``request_cluster_q`` (+25.6 ps); the
+ECO stage's swaps brought every path under 20 ps up to these. The shift session reaches every register
+(``make check-shift-clocks``: 12,035 of 12,035 shift inputs timed, worst
+hold 17.2 ps at SS).
+
+Both sign-off runs drew the same mutants and caught 27 of 30 and 19 of 20
+in control; the survivors are traced in *Surviving mutants*, section *Run
+late_select*. The RTL comparison proves 38,850 of 38,851 compare points and
+rests ``u_decoder.buffer_line[0]`` on 20,000 random cycles.

@@ -68,3 +68,7 @@ release_1_4,eco,0.7,0.0,2.0,,0,,71810
 release_1_4,signoff,-0.4,-0.4,2.7,,0,10266,71810
 owed_select,eco,0.4,0.0,5.0,,0,,
 owed_select,signoff,-0.9,-0.9,5.0,,0,10239,71592
+repair_margin,global_route,-20.2,,,,,,
+late_select,global_route,9.5,0.0,10.0,0,,,71814
+late_select,eco,23.1,0.0,4.1,,0,,71815
+late_select,signoff,24.1,,4.1,,0,10267,71815

@@ -11,80 +11,74 @@ ASAP7 at 1.1 GHz as the level `hendaye_tcd`, with one decode lane
 
 ![Routed layout by unit](runs/layout_units.png)
 
-The routed layout of release 1.3 (run `release_1_3`), coloured by unit
+The routed layout of release 1.4 (run `late_select`), coloured by unit
 (`make pictures`, `scripts/unit_picture.py`). Registers take their unit from their names and
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Main is not signed off.** It repairs two faults of release 1.3. L1 lines
-that were in flight across a core reset are now dropped whatever their
-address, so that a new fill of a cluster that changed in memory no longer
-takes the old lines (Interface, section *L1 request and response*). And
-the `shift` constraints leave `scan_en` free, so that sign-off times the
-registers behind the clock gates, which holding it at 1 had left without a
-clock in that mode. The layout of the first repair (run `release_1_4`,
-commit 5e65afb) passed every sign-off check but one: setup at SS in `func`
-missed by 0.4 ps on a new path from `l1_req_ready` (`runs/release.rst`,
-section *Runs base_sdc and release_1_4*). The RTL of commit 47ce8f9
-shortens that path and is proved equivalent. Its layout (run
-`owed_select`) misses setup at SS by 0.9 ps on release 1.3's path from
-`req_valid` to the request queue's ready register, the one row of
-`signoff/pending`, because the registers behind the request and L1 inputs
-sit on leaves 28 to 39 ps before the mean that the input budgets count from
-(section *Run owed_select*). Commit bb5a449 repairs setup to a 10 ps
-margin before routing, and commit 30c7e88 keeps the late selects of the
-request queue and the fill engine apart from the logic before them through
-synthesis, proved equivalent; their layout is run `late_select` (sections
-*Run repair_margin* and *Run late_select*). Until a layout of main is
-signed off the figures below are those of release 1.3, the last signed-off
-release.
+**Release 1.4 is the commit that records run `late_select`.** It repairs two faults of release
+1.3. L1 lines that were in flight across a core reset are now dropped
+whatever their address, so that a new fill of a cluster that changed in
+memory no longer takes the old lines (Interface, section *L1 request and
+response*). And the `shift` constraints leave `scan_en` free, so that
+sign-off times the registers behind the clock gates, which holding it at 1
+had left without a clock in that mode. The block was laid out anew by the
+flow, not changed by an ECO or a metal change of release 1.3's layout, so
+no ECO script or patch of an older layout is needed or kept. Two earlier
+layouts of the repair missed setup at SS by 0.4 and 0.9 ps on input paths
+(runs `release_1_4` and `owed_select`); commit 30c7e88 keeps the late
+selects of the request queue and the fill engine apart from the logic
+before them through synthesis, proved equivalent, and commit bb5a449
+repairs setup to a 10 ps margin before routing (`runs/release.rst`,
+sections *Run repair_margin* and *Run late_select*).
 
-**Release 1.3 is commit 3d7b400.** It has release 1.1's RTL, constraints,
-floorplan, grid and cell placement, with a new clock tree, scan order, hold
-repair and routing, and the testbench of release 1.2.1, locked. From a
-clean checkout with an empty `build/`, `make signoff
-SIGNOFF_ARGS=--record` (run `release_1_3`) and then `signoff run
---release` on that build both end `SIGNOFF PASS`, with the sign-off limits
-compared, and `make signoff-checks` and `make check-views` pass on the same
-layout. Every release-1.3 target below is met. `doc/release.rst` gives
-every release, its commit, its runs and its known limits, and
-`runs/clock_recovery.rst` the causes, fixes and figures of release 1.3.
+Run `late_select` built commit 30c7e88 from a clean checkout with an
+empty `build/` (`make eco`). Its first `make signoff` failed only on the
+row of `signoff/pending`, under which nothing failed any more. On commit
+362b654, which empties that file and changes no input of a stage or a
+view, `make signoff SIGNOFF_ARGS=--record RUN=late_select` and then
+`signoff run --release` on the same build both end `SIGNOFF PASS`, with
+the sign-off limits compared, and `make signoff-checks` and `make
+check-views` pass on the same layout. Every target below is met, and `signoff/pending` is empty.
+`doc/release.rst` gives every release, its commit, its runs and its known
+limits.
 
 ## Targets and results
 
-Figures come from run `release_1_3`, the end-to-end sign-off of release
-1.3 from a clean checkout with an empty `build/` (`runs/release.rst`,
-section *Run release_1_3*), unless a row names another run. Figures that
+Figures come from run `late_select`, the end-to-end sign-off of release
+1.4 from a clean checkout with an empty `build/` (`runs/release.rst`,
+section *Run late_select*), unless a row names another run. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
-The targets of release 1.3, on the final layout, by the project's own
+The targets set for release 1.3, on the final layout, by the project's own
 reports (`make reports`, `make clock-power`, `make signoff-checks`). Skew is
 the spread of the rising-edge arrival over every register and SRAM clock
 pin of the clock, at SS unless a corner is named.
 
-| Target | Limit | Release 1.1 (`release11_clean`) | Release 1.3 (`release_1_3`) |
+| Target | Limit | Release 1.3 (`release_1_3`) | Release 1.4 (`late_select`) |
 |---|---|---|---|
-| `clk` skew, `func`, SS (TT, FF) | at most 45.5 ps | 84.1 ps (69.8, 61.5) | 38.3 ps (38.4, 39.0) |
-| `scan_clk` skew, `shift`, SS (TT, FF) | at most 45.5 ps | 99.4 ps (69.8, 61.5) | 38.3 ps (38.4, 39.0) |
-| `clk` insertion at SS, min to max (mean) | reported | 333.7 to 417.9 (391.4) ps | 376.2 to 414.6 (392.9) ps |
-| `scan_clk` insertion at SS, min to max (mean) | reported | 377.2 to 476.5 (435.0) ps | 401.9 to 440.3 (418.6) ps |
-| `aclk` mean against `clk` at SS | within 30 ps | 14.8 ps after | 19.5 ps before |
-| Hold buffers, area | at most 2,787 | 5,574, 406.3 um2 | 2,215, 222.0 um2 |
-| Clock network power at peak load | reported | 13.93 mW | 14.11 mW |
-| Peak-load power, SRAMs as specified | at most 68.02 mW | 68.02 mW | 67.31 mW |
-| Placed cells | fewer than 74,747 | 74,747 | 71,502 |
-| Setup at SS | +16.5 ps or better | +16.5 ps | +20.4 ps |
-| Hold, every corner, both modes | met | +4.2 ps worst | +2.5 ps worst (FF) |
-| Port registers against their mean | within 45.5 ps | 16.6 ps | 18.4 ps |
-| Clock-pin slew at TT (SS) | at most 60 ps | 46.2 (49.2) ps | 39.6 (49.3) ps |
-| Grid, outline, macros, die | as released | 215.352 x 154.440 um | the same; the placement database is release 1.1's byte for byte |
+| `clk` skew, `func`, SS (TT, FF) | at most 45.5 ps | 38.3 ps (38.4, 39.0) | 40.1 ps (36.4, 39.2) |
+| `scan_clk` skew, `shift`, SS (TT, FF) | at most 45.5 ps | 38.3 ps (38.4, 39.0) | 40.1 ps (36.4, 39.2) |
+| `clk` insertion at SS, min to max (mean) | reported | 376.2 to 414.6 (392.9) ps | 374.1 to 414.2 (394.0) ps |
+| `scan_clk` insertion at SS, min to max (mean) | reported | 401.9 to 440.3 (418.6) ps | 408.6 to 448.6 (428.5) ps |
+| `aclk` mean against `clk` at SS | within 30 ps | 19.5 ps before | 18.9 ps before |
+| Hold buffers, area | at most 2,787 | 2,215, 222.0 um2 | 2,346, 235.1 um2 |
+| Clock network power at peak load | reported | 14.11 mW | 13.76 mW |
+| Peak-load power, SRAMs as specified | at most 68.02 mW | 67.31 mW | 67.19 mW |
+| Placed cells | fewer than 74,747 | 71,502 | 71,815 |
+| Setup at SS | +16.5 ps or better | +20.4 ps | +24.1 ps |
+| Hold, every corner, both modes | met | +2.5 ps worst (FF) | +4.1 ps worst (FF) |
+| Port registers against their mean | within 45.5 ps | 18.4 ps | 18.7 ps |
+| Clock-pin slew at TT (SS) | at most 60 ps | 39.6 (49.3) ps | 38.7 (48.4) ps |
+| Grid, outline, macros, die | as released | 215.352 x 154.440 um | the same outline, pins, macros and grid; a new placement |
 
-`runs/clock_recovery.rst` gives the hold buffers by group, the clock power
-and every other figure before and after. The flow's clock report and `make
+Release 1.1's figures, from which the limits were set, and the causes
+behind release 1.3's are in `doc/release.rst` and
+`runs/clock_recovery.rst`. The flow's clock report and `make
 check-clock-insertion` count each register at its active edge: four lockup
-latches open on the falling edge of `clk`, which arrives about 30 ps after
-the rising edge, and read that way the `clk` registers lie at 376.2 to
-441.7 ps at SS.
+latches open on the falling edge of `clk`, and read that way the `clk`
+registers lie at 375.4 to 415.4 ps at SS, with `aclk` 19.0 ps ahead.
+Sign-off's own `clock_skew_ns` reads 40.0 ps.
 
 The specification's targets:
 
@@ -92,26 +86,26 @@ The specification's targets:
 |---|---|---|---|
 | Sustained throughput per lane | 124 to 130 cycles per cluster | 124 | bench `+test=workload` |
 | Peak-load window | at least 150 cycles | 155 cycles (6179.8 to 6319.9 ns) | bench `+test=workload` |
-| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +20.4, +139.5, +198.2 ps | `release_1_3` |
-| Hold at SS, TT, FF, both modes | slack 0 | +2.5 ps worst (FF) | `release_1_3` |
-| Shift mode at 200 MHz | closed | setup +2,304 ps, hold +2.5 ps | `release_1_3` |
-| Clock-pin slew at TT | at most 60 ps | 39.6 ps (49.3 ps at SS) | `release_1_3` |
-| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 18.4 ps | `release_1_3` |
-| aclk against clk insertion at SS | within 30 ps | aclk 19.5 ps ahead | `release_1_3` (`make check-clock-insertion`) |
-| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.17% (2.71%), at the signed-off 97.87 mW | `release_1_3` |
-| Peak-load power, SRAMs as the specification counts them | reported | 67.31 mW: cells 38.29, SRAMs 22.00 (4 x 4 mW and 3 x 2 mW, each accessed in every cycle), passing bus 7.02 | `release_1_3` |
-| Peak-load power as signed off | reported | 97.87 mW: the SRAMs at 52.56, their views' 30.56 mW plus the specification's 22.00 | `release_1_3` |
-| Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 317.2 ps at SS (a hold buffer's output) | `release_1_3` |
-| DRC, LVS, routing | clean | clean, clean, 0 router violations | `release_1_3` |
-| Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,778 of 38,779 compare points and rests one (`u_decoder.buffer_line[0]`) on 64 random runs of 20,000 cycles; gate simulation passes | `release_1_3` |
-| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `release_1_3` |
-| Starting utilization, aspect | 47%, 1.4 | 46.7%, 1.400 | `release_1_3` (`make check-floorplan-final`) |
-| SLVT share | at most 25% of cells | 1.2% (836 of 71,502) | `release_1_3` (`make check-floorplan-final`) |
-| Scan | 32 chains | 32 chains of 375 to 376 flops, every chain shifted | `release_1_3` (`make check-scan`) |
-| Placed cells | about 65,000 after synthesis plus about 15% | 71,502 (2,215 hold buffers) | `release_1_3` |
-| Hand-off views | built and checked | every view; models within 2 ps of the flat block | `release_1_3` (`make check-views`) |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `release_1_3` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in both sign-off runs; survivors 9, 19, 27, 97 and the bit-28 carry (108) in the `--record` run, `request_open` (109) in place of 108 in the `--release` run, each traced | `release_1_3` (`runs/mutants.rst`) |
+| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +24.1, +134.9, +188.9 ps | `late_select` |
+| Hold at SS, TT, FF, both modes | slack 0 | +4.1 ps worst (FF) | `late_select` |
+| Shift mode at 200 MHz | closed | setup +2,206 ps, hold +4.1 ps, every scan flop timed | `late_select` |
+| Clock-pin slew at TT | at most 60 ps | 38.7 ps (48.4 ps at SS) | `late_select` |
+| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 18.7 ps | `late_select` |
+| aclk against clk insertion at SS | within 30 ps | aclk 19.0 ps ahead | `late_select` (`make check-clock-insertion`) |
+| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.04% (2.55%), at the signed-off 97.75 mW | `late_select` |
+| Peak-load power, SRAMs as the specification counts them | reported | 67.19 mW: cells 38.19, SRAMs 22.00 (4 x 4 mW and 3 x 2 mW, each accessed in every cycle), passing bus 7.00 | `late_select` |
+| Peak-load power as signed off | reported | 97.75 mW: the SRAMs at 52.56, their views' 30.56 mW plus the specification's 22.00 | `late_select` |
+| Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 314.1 ps at SS (a hold buffer's output) | `late_select` |
+| DRC, LVS, routing | clean | clean, clean, 0 router violations | `late_select` |
+| Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,850 of 38,851 compare points and rests one (`u_decoder.buffer_line[0]`) on 20,000 random cycles; gate simulation passes | `late_select` |
+| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `late_select` |
+| Starting utilization, aspect | 47%, 1.4 | 46.8%, 1.400 | `late_select` (`make check-floorplan-final`) |
+| SLVT share | at most 25% of cells | 1.0% (749 of 71,815) | `late_select` (`make check-floorplan-final`) |
+| Scan | 32 chains | 32 chains of 376 flops (12,032), every chain shifted | `late_select` (`make check-scan`) |
+| Placed cells | about 65,000 after synthesis plus about 15% | 71,815 (64,903 after synthesis, 2,346 hold buffers) | `late_select` |
+| Hand-off views | built and checked | every view; models within 2.0 ps of the flat block | `late_select` (`make check-views`) |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `late_select` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in both sign-off runs; survivors 10, 20, 28 and 98, each traced | `late_select` (`runs/mutants.rst`) |
 
 This is one level, so there is no flat timing across a hierarchy to run.
 
@@ -127,20 +121,23 @@ This is one level, so there is no flat timing across a hierarchy to run.
 - Flow from synthesis to GDS (`Makefile`, `flow/`), from a clean checkout:
   scan stitched into 32 chains, timing-driven placement, clock trees from
   the clock muxes with each SRAM clocked by a buffer of its own two levels
-  up the register tree, hold repaired to zero at the tree stage and to
-  10 ps on the global route in both modes, the M7 to M9 grid fed at the
+  up the register tree, setup repaired to a 10 ps margin at placement, the
+  tree stage and global route, hold repaired to zero at the tree stage and
+  to 10 ps on the global route in both modes, the M7 to M9 grid fed at the
   bumps with two-column via stacks, detailed route, fill, and an ECO stage
   that swaps thresholds and repairs what is left with routed buffers.
 - Sign-off of the routed layout in both modes (`SIGNOFF PASS` in
-  `signoff run --record` and `--release`, run `release_1_3`), with the
-  project's own checks (`make signoff-checks`), the views' checks and both
-  self-tests passing on the same layout.
+  `signoff run --record` and `--release`, run `late_select`), with the
+  project's own checks (`make signoff-checks`) and the views' checks
+  passing on the same layout.
 - The end-to-end build of each release from a clean checkout with an empty
   `build/`: `make signoff` and `make views` at 7 threads (detailed routing
   on 4), 2 h 0 min for release 1.0 (`release_clean`) and 1 h 58 min for
   release 1.1 (`release11_clean`), both on a machine shared by the two runs,
-  and 2 h 16 min for release 1.3 (`release_1_3`), whose ECO stage takes
-  23 min (`runs/release.rst`).
+  2 h 16 min for release 1.3 (`release_1_3`), whose ECO stage took
+  23 min, and 1 h 37 min to the ECO stage for release 1.4 (`late_select`),
+  whose detailed route took 46 min and ECO stage 19 min
+  (`runs/release.rst`).
 - The gap between the flow's setup and sign-off's (10 to 13.5 ps in the
   runs of release 1.0): the ECO stage picked the register that places the
   input budgets before reading the SPEF. It now reads the SPEF first, and
@@ -149,21 +146,21 @@ This is one level, so there is no flat timing across a hierarchy to run.
   same way from commit dab833f on, whose end-to-end run (`release12_clean`)
   rebuilt release 1.1's databases byte for byte.
 - The clock-pin slew: 46.2 ps at TT against 60 in release 1.1, with the
-  cause in `runs/closure.rst` (two 25 fF SRAM clock pins on one leaf), and
-  39.6 ps in release 1.3 (`release_1_3`).
+  cause in `runs/closure.rst` (two 25 fF SRAM clock pins on one leaf),
+  39.6 ps in release 1.3 and 38.7 ps in release 1.4.
 - The hold repair and the placed count of release 1.0: 5,574 hold buffers
   against 16,686, and 74,747 placed cells against 85,890, by path group
   and by stage in `runs/closure.rst`. `runs/hold_groups.csv` and
-  `runs/cells.csv` now hold release 1.3's (2,215 and 71,502, run
-  `release_1_3`).
+  `runs/cells.csv` now hold release 1.4's (2,346 and 71,815, run
+  `late_select`).
 - The hand-off views (`make views`: GDS, LEF, Verilog with and without
   supplies, SPEF, SDC per mode and corner, Liberty per mode and corner with
   early and late arcs), their checks (`make check-views`) and each check on
   a bad input (`make views-selftest`), listed in `runs/release_manifest.csv`.
 - The integration notes (`doc/integration.rst`) with every figure measured,
   and the release notes (`doc/release.rst`).
-- The peak-load power split as the specification counts the SRAMs (67.31
-  mW in `release_1_3`, 68.02 mW in `release11_clean`; SRAMs 22.00), with each macro's view and added share and the access
+- The peak-load power split as the specification counts the SRAMs (67.19
+  mW in `late_select`, 67.31 mW in `release_1_3`; SRAMs 22.00), with each macro's view and added share and the access
   rates of the peak window printed by `make signoff-checks`, which fails
   when the power table lacks a macro or the parts do not add up.
 - Every survivor of the default draw and of a second draw (`--seed 2`)
@@ -189,9 +186,7 @@ This is one level, so there is no flat timing across a hierarchy to run.
   --release` (run `release_1_3`) that pass with every release-1.3 target
   met (`runs/clock_recovery.rst`). The skew at SS fell from 84.1 to 38.3 ps
   (`clk`) and from 99.4 to 38.3 ps (`scan_clk`), the hold buffers from
-  5,574 to 2,215 and the placed cells from 74,747 to 71,502; the views,
-  the manifest, the picture and the integration notes are renewed from
-  that run.
+  5,574 to 2,215 and the placed cells from 74,747 to 71,502.
 
 - L1 lines owed across a core reset: the fill engine counts the lines that
   the L1 owes through a core reset and drops that many responses after it,
@@ -202,49 +197,46 @@ This is one level, so there is no flat timing across a hierarchy to run.
   (`+test=reset_inflight` runs these alone); they fail on release 1.3's RTL.
 - The `shift` constraints leave `scan_en` free, and sign-off's shift
   session times the scan input of all 12,032 scan flops (run
-  `release_1_4`; 63,668 timed endpoints against release 1.3's 51,540).
+  `late_select`: 63,668 timed endpoints against release 1.3's 51,540, and
+  `make check-shift-clocks` reads 12,035 of 12,035 shift inputs timed,
+  worst hold 17.2 ps at SS). The shift hold after the ECO stage's repair
+  is +4.1 ps at FF, and the shift views are built from these constraints.
   `make check-shift-clocks`, part of `make signoff-checks`, requires it of
   the constraints and fails when `scan_en` is held at 1 (`make
   checks-selftest`).
+- Setup on the input paths of the new RTL: the selects of the request
+  queue's ready and count, the owed count, its room and the outstanding
+  count stand after the logic that computes their values, in a module that
+  synthesis keeps apart until the logic is mapped (commit 30c7e88, proved
+  equivalent), and the repairs before routing keep a 10 ps margin (commit
+  bb5a449). Run `late_select` meets setup at SS by +24.1 ps, against
+  -0.9 ps in `owed_select` (`runs/release.rst`).
+- Release 1.4's layout, views, manifest, picture, reports and integration
+  notes, all from run `late_select`.
 - The interface and specification state the counters' edges, the idle
   output cycles after short clusters, `CONTROL`'s unnamed bits, the AXI
   slave's ready after a response, and which lines force an L1 error beat.
 
 ## What is open
 
-- Setup at SS in `func` on the layout of main's RTL (run `owed_select`):
-  -0.9 ps on `req_valid` to `u_cluster_cache.req_ready_q`, the one row of
-  `signoff/pending`; the flow's ECO read +0.4 ps. The registers behind the
-  request and L1 inputs sit on the ungated register tree 28 to 39 ps
-  before the mean `clk` arrival that the input budgets count from, and
-  the ECO stage repairs setup only below 0 ps. Run `repair_margin`, with a
-  10 ps repair margin before routing, read -20.2 ps at global route on the
-  owed count's path, since synthesis had merged 47ce8f9's select back into
-  the count's adder; commit 30c7e88 keeps the selects apart, and its layout
-  (run `late_select`) is not yet signed off.
-- The run `release_1_4` before it missed by 0.4 ps on the owed count's path
-  from `l1_req_ready`, which commit 47ce8f9 shortened; its `clk` skew at SS
-  read 59.6 ps on the rising edge with 284 leaf delay buffers, against 6 in
-  `owed_select` (`runs/release.rst`).
-- The hand-off views, `runs/signoff.csv`, the picture and the reports at
-  the top of `runs/` are still release 1.3's, since neither new layout is
-  signed off. The picture and reports of `owed_select` are in
-  `runs/owed_select/`; its views were not built.
-
-- The seven latest leaves of the clock tree, a cache branch on long nets,
-  set the window's top; four attempts to bring them forward failed
-  (`runs/clock_recovery.rst`, section *What was tried and dropped*).
-- The write path into the cache SRAMs now holds about half of the hold
-  buffers (1,023 of 2,215), and the hold report leaves 331 of them on no
-  functional path, since its search stops at eight paths to an endpoint.
-- The ECO stage takes about 23 min, against 4 in release 1.1: its
-  incremental route clears a dozen violations after pin access.
-- Sign-off's own `clock_skew_ns` reads 65.5 ps, which equals the spread of
-  the `clk` registers at their active edges (the four lockup latches at
-  their falling edge); the release-1.3 target is read on the rising edge at
-  every register and SRAM pin, as release 1.1's 84.1 ps was.
-- The mutants' control score moves between sign-off runs (18 or 19 of 20;
-  the bar is 14) because sign-off's default draw holds a different control
+- The flow reads input paths about 1 ps better than sign-off (+0.4 against
+  -0.9 ps in `owed_select`), and its routed repair in the ECO stage works
+  only below 0 ps, so a routed layout with less setup margin than
+  `late_select`'s could pass the flow and miss sign-off. Release 1.4 has
+  +24.1 ps, and the routed repair was not changed.
+- The registers behind the request and L1 inputs sit on the ungated
+  register tree, earlier than the mean `clk` arrival that the input
+  budgets count from (28 to 39 ps in `owed_select`); release 1.4 meets
+  setup with the shorter logic, and the tree was not changed.
+- The write path into the cache SRAMs holds a third of the hold buffers
+  (758 of 2,346), and the hold report leaves 320 of them on no functional
+  path, since its search stops at eight paths to an endpoint.
+- The ECO stage took 19 min in `late_select`, against 4 in release 1.1,
+  most of it in the incremental route of its shift hold repair (one
+  buffer).
+- The mutants' control score moves between sign-off runs (18 or 19 of 20
+  on release 1.3's RTL, 19 of 20 in both runs of `late_select`; the bar is
+  14) because sign-off's default draw holds a different control
   list in different runs of the same sources; the bench repeats exactly
   (`runs/mutants.rst`, section *Control score*). The draw is the
   command's own, and no project check stands in for it.
@@ -259,8 +251,8 @@ This is one level, so there is no flat timing across a hierarchy to run.
   an estimate.
 - `make views-selftest` run without `RUN` writes the SDC views again with
   the default run name in their header, since the run name is a setting of
-  those steps (seen on `release_1_3`'s build, whose manifest in `runs/`
-  was taken before); give it the `RUN` of `make views`.
+  those steps (seen on `release_1_3`'s build); give it the `RUN` of `make
+  views`.
 
 ## Building and testing
 
@@ -289,13 +281,10 @@ Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
 exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
-The RTL is that of commit 30c7e88, laid out in run `late_select`, which
-is not yet signed off; runs `owed_select` and `release_1_4` laid out
-commits 47ce8f9 and 5e65afb. `doc/release.rst` (section *Commits
-and runs*) lists the commit and the runs of every release. Figures of main
-come from run `release_1_3`, a clean checkout of commit d1d6727, whose
-flow, constraints, RTL and bench are those of release 1.3; the release
-commit 3d7b400 adds the records of that run, and `make clock-power` names
-its run from `RUN` when that is given. On a checkout of 3d7b400 with that
-run's build, `make eco` reran no stage. CI passed on a clean clone of
-3d7b400 in 8 min 33 s with an empty home folder.
+The RTL is that of commit 30c7e88, laid out in run `late_select`. Figures
+of main come from that run: a clean checkout of commit 30c7e88 built to the
+ECO stage, signed off on commit 362b654, which only empties
+`signoff/pending`; the release commit adds the records of
+that run and the documents, none of them an input of a stage or a view.
+`doc/release.rst` (section *Commits and runs*) lists the commit and the
+runs of every release.
