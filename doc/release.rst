@@ -7,7 +7,7 @@ Commits and runs
 =========== ========= ==================================== ====================
 Release     Commit    Sign-off runs                        Layout
 =========== ========= ==================================== ====================
-1.4         (this)    ``late_select``, end to end          its own
+1.4         e0e3a5d   ``late_select``, end to end          its own
 1.3         3d7b400   ``release_1_3``, end to end          its own
 1.2.1       549747e   ``release_1_2_1``, bench of d0394d7  release 1.1's
 1.2         b8a7825   ``release_1_2``, bench of 6c0357e    release 1.1's

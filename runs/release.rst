@@ -895,3 +895,12 @@ Both sign-off runs drew the same mutants and caught 27 of 30 and 19 of 20
 in control; the survivors are traced in *Surviving mutants*, section *Run
 late_select*. The RTL comparison proves 38,850 of 38,851 compare points and
 rests ``u_decoder.buffer_line[0]`` on 20,000 random cycles.
+
+``make checks-selftest`` and ``make views-selftest RUN=late_select`` passed
+on the same build (``CHECKS SELFTEST PASS``, ``VIEWS SELFTEST PASS``): each
+check failed as it must on its bad input, among them the shift-clock case,
+which with ``scan_en`` held at 1 left 8,256 shift inputs untimed. On a
+checkout of the release commit e0e3a5d with this build, ``make eco`` reran
+no stage. ``make views`` run there without ``RUN`` wrote the six SDC views
+again, since the run name and the commit stand in their header; the
+manifest in ``runs/`` is that of the sign-off, at commit 362b654.

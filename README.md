@@ -16,7 +16,7 @@ The routed layout of release 1.4 (run `late_select`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.4 is the commit that records run `late_select`.** It repairs two faults of release
+**Release 1.4 is commit e0e3a5d.** It repairs two faults of release
 1.3. L1 lines that were in flight across a core reset are now dropped
 whatever their address, so that a new fill of a cluster that changed in
 memory no longer takes the old lines (Interface, section *L1 request and
@@ -128,8 +128,9 @@ This is one level, so there is no flat timing across a hierarchy to run.
   that swaps thresholds and repairs what is left with routed buffers.
 - Sign-off of the routed layout in both modes (`SIGNOFF PASS` in
   `signoff run --record` and `--release`, run `late_select`), with the
-  project's own checks (`make signoff-checks`) and the views' checks
-  passing on the same layout.
+  project's own checks (`make signoff-checks`), the views' checks and both
+  self-tests (`make checks-selftest`, `make views-selftest`) passing on the
+  same layout.
 - The end-to-end build of each release from a clean checkout with an empty
   `build/`: `make signoff` and `make views` at 7 threads (detailed routing
   on 4), 2 h 0 min for release 1.0 (`release_clean`) and 1 h 58 min for
@@ -284,7 +285,8 @@ from the committed files.
 The RTL is that of commit 30c7e88, laid out in run `late_select`. Figures
 of main come from that run: a clean checkout of commit 30c7e88 built to the
 ECO stage, signed off on commit 362b654, which only empties
-`signoff/pending`; the release commit adds the records of
-that run and the documents, none of them an input of a stage or a view.
+`signoff/pending`; the release commit e0e3a5d adds the records of that
+run and the documents, none of them an input of a stage or a view. On a
+checkout of e0e3a5d with that run's build, `make eco` reran no stage.
 `doc/release.rst` (section *Commits and runs*) lists the commit and the
 runs of every release.
