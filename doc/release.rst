@@ -41,7 +41,9 @@ scores are those of the sign-off runs. CI passed on clean clones of 549747e
 ``late_select`` built commit 30c7e88 from synthesis to the ECO stage in
 1 h 37 min, and signed it off on commit 362b654, which only empties
 ``signoff/pending``; release 1.4's commit adds the records of that run and
-the documents, none of them an input of a stage or a view.
+the documents, none of them an input of a stage or a view. CI passed on
+a clean clone of cbfa705, which names that commit, in 11 min 6 s with an
+empty home folder.
 
 Release 1.4
 -----------

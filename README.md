@@ -36,10 +36,11 @@ Run `late_select` built commit 30c7e88 from a clean checkout with an
 empty `build/` (`make eco`). Its first `make signoff` failed only on the
 row of `signoff/pending`, under which nothing failed any more. On commit
 362b654, which empties that file and changes no input of a stage or a
-view, `make signoff SIGNOFF_ARGS=--record RUN=late_select` and then
-`signoff run --release` on the same build both end `SIGNOFF PASS`, with
-the sign-off limits compared, and `make signoff-checks` and `make
-check-views` pass on the same layout. Every target below is met, and `signoff/pending` is empty.
+view, `make signoff SIGNOFF_ARGS=--record RUN=late_select` and, beside
+it on the same build, `signoff run --release` both end `SIGNOFF PASS`,
+with the sign-off limits compared, and `make signoff-checks` and `make
+check-views` pass on the same layout. Every target below is met, and
+`signoff/pending` is empty.
 `doc/release.rst` gives every release, its commit, its runs and its known
 limits.
 
@@ -287,6 +288,8 @@ of main come from that run: a clean checkout of commit 30c7e88 built to the
 ECO stage, signed off on commit 362b654, which only empties
 `signoff/pending`; the release commit e0e3a5d adds the records of that
 run and the documents, none of them an input of a stage or a view. On a
-checkout of e0e3a5d with that run's build, `make eco` reran no stage.
+checkout of e0e3a5d with that run's build, `make eco` reran no stage. CI
+passed on a clean clone of cbfa705, which names the release commit, in
+11 min 6 s with an empty home folder.
 `doc/release.rst` (section *Commits and runs*) lists the commit and the
 runs of every release.
