@@ -904,3 +904,11 @@ checkout of the release commit e0e3a5d with this build, ``make eco`` reran
 no stage. ``make views`` run there without ``RUN`` wrote the six SDC views
 again, since the run name and the commit stand in their header; the
 manifest in ``runs/`` is that of the sign-off, at commit 362b654.
+
+The bench was also run at two lanes on the RTL of this release: a scratch
+copy of commit c8d5440 with ``LANES`` set to 2 in ``rtl/hendaye_tcd.sv``
+(sign-off does not let the bench override the design's parameters), with
+``signoff run --only lock,design,bench`` (``design`` 14 of 14, ``bench``
+17 of 17 passed, every run reporting 2 lanes, among them ``core_reset``
+with its owed-line cases). The two-lane design was not laid out or
+checked for equivalence.
