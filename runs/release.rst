@@ -774,7 +774,7 @@ Repair             +10.2 ps at SS
 Clock tree         +9.9 ps at SS
 Global route       -16.9 ps at SS after setup repair (``RSZ-0062``),
                    -20.2 ps after hold repair, on ``l1_req_ready`` to
-                   ``u_cluster_cache.u_fill.owed_q[9]``
+                   ``u_cluster_cache.u_fill_engine.owed_q[9]``
 ================== ==========================================
 
 The margin held through the tree stage and was lost at global route on the
@@ -902,13 +902,17 @@ check failed as it must on its bad input, among them the shift-clock case,
 which with ``scan_en`` held at 1 left 8,256 shift inputs untimed. On a
 checkout of the release commit e0e3a5d with this build, ``make eco`` reran
 no stage. ``make views`` run there without ``RUN`` wrote the six SDC views
-again, since the run name and the commit stand in their header; the
-manifest in ``runs/`` is that of the sign-off, at commit 362b654.
+again, since the run name is a setting of those steps; with
+``RUN=late_select`` on commit c8d5440 it reran no view. The SDC views name
+the commit in their header, so the build's views now name a later commit
+than the manifest in ``runs/``, which is that of the sign-off, at commit
+362b654.
 
 The bench was also run at two lanes on the RTL of this release: a scratch
 copy of commit c8d5440 with ``LANES`` set to 2 in ``rtl/hendaye_tcd.sv``
 (sign-off does not let the bench override the design's parameters), with
-``signoff run --only lock,design,bench`` (``design`` 14 of 14, ``bench``
-17 of 17 passed, every run reporting 2 lanes, among them ``core_reset``
+``signoff run --only lock,design,bench`` (``lock`` not applicable, since
+the scratch copy stands outside the project's folder and so compared no
+limits; ``design`` 14 of 14, ``bench`` 17 of 17 passed, every run reporting 2 lanes, among them ``core_reset``
 with its owed-line cases). The two-lane design was not laid out or
 checked for equivalence.
