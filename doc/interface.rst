@@ -131,8 +131,9 @@ every control output is known after a reset. The other fields of a port whose
 ``tstN_valid`` is 0 carry no meaning.
 
 Beats of one lane come in dispatch order. Beats of different lanes have no
-order between them. A lane that holds aligned clusters of maximum size sends
-one beat in every cycle in which its tester is ready.
+order between them. A resident maximum cluster that follows a maximum
+cluster, or starts on an idle lane, sends one beat in every cycle in which its
+tester is ready.
 
 Latency
 -------
@@ -162,10 +163,8 @@ Resident S, T and nine S back to back         Request 1         Request 10 accep
 Resident S, T and nine S back to back         Request 1         Request 11 accepted   156
 ============================================= ================= ===================== =============
 
-Requests back to back are offered in consecutive cycles. A resident maximum
-cluster that follows a maximum cluster, or starts on an idle lane, sends its
-beats in consecutive cycles, and
-back-to-back resident maximum clusters leave no idle cycle between them. The
+Requests back to back are offered in consecutive cycles. Back-to-back
+resident maximum clusters leave no idle cycle between them. The
 time to the first beat depends on the vertex count and the offset widths.
 Under other conditions only the ordering rules of this chapter apply.
 
