@@ -91,10 +91,11 @@ named by their ``+test`` argument.
        again, since the old lines then carry the addresses that the new fill
        expects.
      - High
-     - The fill engine counts the lines that the L1 owes through a core
-       reset and drops that many responses after it, whatever their address,
-       counting them in ``L1_DROPPED``. Other responses that are not the
-       expected line are dropped in the same way.
+     - The fill engine keeps the addresses of the lines that the L1 owes
+       through a core reset, drops their answers after it, counting them in
+       ``L1_DROPPED``, and requests no line until they are answered. Other
+       responses that are not the expected line are dropped in the same way
+       and leave the record as it is.
      - ``+test=core_reset`` (core reset in mid-fill with the L1 model still
        returning old lines, then a miss to another cluster, and ten clusters
        changed and requested again across a core reset, with and without an

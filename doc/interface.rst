@@ -76,20 +76,31 @@ The block requests the 16 lines of each miss in order, line 0 first, and
 requests for several misses follow in the order of the misses. The L1 must
 return lines in request order, at most one per cycle.
 
-The block counts the line requests that the L1 has accepted and not yet
-answered, up to 1,023, and holds ``l1_req_valid`` at 0 while the L1 owes it
-that many. A core reset does not clear the count. After a core reset, the
-responses that the L1 owes for requests accepted at or before the reset's
-first edge (edge k in section *Resets*) are accepted, dropped and counted in
-``L1_DROPPED``, whatever their address and ``l1_rsp_error``. So lines that
-were in flight across a core reset never land in a later fill. Any other
-response whose ``l1_rsp_addr`` is not the line that the block expects next,
-or that arrives while no fill expects a line, is accepted, dropped and
-counted in ``L1_DROPPED`` in the same way, and one that arrives while the L1
-owes no line leaves the count at 0. A core reset together with an AXI reset,
-where ``rst_n`` is sampled low at one of the two ``clk`` edges after an
-``aclk`` edge that samples ``s_axi_aresetn`` low, clears the count, as at
-power-up: the L1 must then owe the block no line, so reset it with them.
+The block keeps the address of every line request that the L1 has accepted
+and not yet answered. Because the L1 answers in request order, a response
+answers the oldest of these requests when its ``l1_rsp_addr`` is that line's
+address, and otherwise it answers none. The block requests lines for at most
+16 misses ahead, so the L1 owes it at most 256 lines. A response whose
+``l1_rsp_addr`` is not the line that the block expects next, or that arrives
+while no fill expects a line, is accepted, dropped and counted in
+``L1_DROPPED``. A response that answers no request leaves the record as it
+is.
+
+A core reset keeps the record. The lines that the L1 owes at the reset's
+first edge (edge k in section *Resets*) become old lines. Their answers are
+accepted, dropped and counted in ``L1_DROPPED``, whatever their
+``l1_rsp_error``, and the block makes no line request until the L1 has
+answered every old line. So lines that were in flight across a core reset
+never land in a later fill. If 1,024 ``clk`` cycles pass after the reset, or
+after the last answer to an old line, without another answer, the block
+forgets the old lines that remain and requests lines again. The L1 must
+therefore answer the lines that it owes at a core reset with no gap of 1,024
+cycles. A core reset together with an AXI reset, where ``rst_n`` is sampled
+low at one of the two ``clk`` edges after an ``aclk`` edge that samples
+``s_axi_aresetn`` low, clears the record at once, as at power-up: the L1 must
+then owe the block no line, so reset it with them. After a power-up with the
+two resets apart, the record can name lines that the L1 never owed, and the
+first line request can wait up to 1,024 cycles.
 
 Passing bus
 -----------
@@ -305,9 +316,10 @@ Invalidate against a request                    A request accepted at or before 
                                                 again, or shares the fill of a request that missed before it.
 Invalidate against a slot in use                The running clusters finish from the old copy. The slot is no
                                                 victim until its fill, reservations and pins have ended.
-Lines in flight across a core reset             Every response to a request accepted before the reset is
-                                                dropped and counted in ``L1_DROPPED``, whatever its address
-                                                (section *L1 request and response*).
+Lines in flight across a core reset             The answer to every request accepted at or before the reset's
+                                                first edge is dropped and counted in ``L1_DROPPED``, and no
+                                                line is requested until they are all answered (section *L1
+                                                request and response*).
 AXI write and read of one register in one cycle The read returns the value from before the write.
 A counter clear against an event                An event at or before the first ``clk`` edge after the
                                                 ``COMMAND`` write's handshake is lost; an event at any later
@@ -332,7 +344,7 @@ completes at edge k itself is discarded with the rest. When ``rst_n`` is
 sampled high again at edge m, the ports are live from just after edge m, so a
 request offered in the first cycle after the reset is accepted at edge m+1.
 A core reset clears the lanes, the request queue, the slots and their tags,
-and every counter, and keeps the count of lines that the L1 owes (section *L1
+and every counter, and keeps the record of lines that the L1 owes (section *L1
 request and response*). It cancels every queued and dispatched request without a
 beat. It does not touch the passing bus, the AXI slave or ``CONTROL``.
 

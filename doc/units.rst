@@ -31,7 +31,7 @@ Module                       Contents
 ``tcd_reset_pipe``           One reset register
 ``tcd_late_select``          Select among values computed ahead, by selects that arrive late;
                              synthesis maps it before it flattens the rest (the request
-                             queue's ready and count, the fill engine's line counts)
+                             queue's ready and count, the fill engine's count of lines outstanding)
 ``tcd_sram_sp_256x128``      Wrapper of ``fakeram_256x128``
 ``tcd_sram_1r1w_128x64``     Wrapper of ``fakeregfile_128x64``
 ============================ =================================================================

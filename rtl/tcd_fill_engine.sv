@@ -43,7 +43,8 @@ module tcd_fill_engine
 
   localparam int INDEX_BITS = SLOT_BITS + 1;
   localparam int SKID_DEPTH = 2;
-  localparam int OWED_BITS = 10;
+  localparam int POSITION_BITS = INDEX_BITS + 4;
+  localparam int OLD_WAIT_BITS = 10;
 
   // Miss list
   logic [SLOTS-1:0][SLOT_BITS-1:0] miss_list_q;
@@ -73,10 +74,9 @@ module tcd_fill_engine
   logic                     request_send;
   logic                     request_fire;
   logic                     request_load;
-  logic                     owed_room_q;
+  logic                     old_owed_q;
 
-  // A request waits while the L1 owes the most lines that the count holds
-  assign request_send = request_valid_q && owed_room_q;
+  assign request_send = request_valid_q;
   assign request_fire = request_send && l1_req_ready;
   assign request_next_index = request_valid_q ? request_index_q + INDEX_BITS'(1) : request_index_q;
   assign request_next_ready = request_next_index != miss_write_q;
@@ -104,7 +104,9 @@ module tcd_fill_engine
     end
   end
 
-  assign request_ahead = request_ahead_ready_q;
+  // Load no miss while lines from before a core reset are owed, so that the
+  // old lines and the new ones are never owed together.
+  assign request_ahead = request_ahead_ready_q && !old_owed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,9 +124,14 @@ module tcd_fill_engine
     end
   end
 
+  // Keep the cluster of each miss by its list index as well, so that the
+  // addresses of the lines owed at a core reset outlast the slot tags.
+  logic [SLOTS-1:0][CLUSTER_WIDTH-1:0] request_history_q;
+
   always_ff @(posedge clk) begin
     if (request_load && request_ahead) begin
       request_cluster_q <= tags[request_ahead_slot_q];
+      request_history_q[request_next_index[SLOT_BITS-1:0]] <= tags[request_ahead_slot_q];
     end
   end
 
@@ -137,7 +144,6 @@ module tcd_fill_engine
   logic [SKID_DEPTH-1:0][LINE_WIDTH-1:0]    skid_data_q;
   logic [SKID_DEPTH-1:0][L1_ADDR_WIDTH-1:0] skid_addr_q;
   logic [SKID_DEPTH-1:0]                    skid_error_q;
-  logic [SKID_DEPTH-1:0]                    skid_stale_q;
   logic                                     skid_write_q;
   logic                                     skid_read_q;
   logic                                     written_entry_q;
@@ -148,71 +154,10 @@ module tcd_fill_engine
   logic                                     head_match;
   logic                                     skid_pop;
   logic [1:0]                               skid_count_next;
+  logic                                     skid_drain;
+  logic                                     skid_clear;
 
-  assign response_accept = l1_rsp_valid && l1_rsp_ready_q;
-
-  // Lines that the L1 owes: line requests that it has accepted and not yet
-  // answered, counted at the port's handshakes. Of those, stale_q are owed
-  // for requests accepted before the last core reset. The L1 answers in
-  // request order, so the first stale_q responses after a core reset are
-  // those lines, whatever their address, and each is dropped. A core reset
-  // alone keeps owed_q, because every response still owed at the reset
-  // arrives after it; only a reset of both domains together, as at power-up,
-  // clears it. A response while nothing is owed leaves owed_q at 0.
-  logic [OWED_BITS-1:0] owed_q;
-  logic [OWED_BITS-1:0] owed_next;
-  logic                 owed_room_next;
-  logic [OWED_BITS-1:0] stale_q;
-  logic                 request_handshake;
-  logic                 response_handshake;
-
-  assign request_handshake = request_fire && rst_n;
-  assign response_handshake = response_accept && rst_n;
-
-  // Compute each next count from the register alone and let the handshakes
-  // select one, because l1_req_ready and l1_rsp_valid arrive late in the
-  // cycle. Through an adder they missed setup at the owed-count registers.
-  logic [OWED_BITS-1:0] owed_up;
-  logic [OWED_BITS-1:0] owed_down;
-  logic [OWED_BITS-1:0] owed_both;
-  logic                 room_up;
-  logic                 room_held;
-
-  assign owed_up = owed_q + OWED_BITS'(1);
-  assign owed_down = owed_q - OWED_BITS'(owed_q != '0);
-  assign owed_both = owed_q == '0 ? OWED_BITS'(1) : owed_q;
-  assign room_up = owed_q != ~OWED_BITS'(1);
-  assign room_held = owed_q != '1;
-
-  // indexed by {request_handshake, response_handshake}
-  tcd_late_select #(
-    .WIDTH   (OWED_BITS + 1),
-    .SELECTS (2)
-  ) u_owed_select (
-    .select   ({request_handshake, response_handshake}),
-    .values   ({{room_held, owed_both},
-                {room_up, owed_up},
-                {1'b1, owed_down},
-                {room_held, owed_q}}),
-    .selected ({owed_room_next, owed_next})
-  );
-
-  always_ff @(posedge clk) begin
-    if (!both_rst_n) begin
-      owed_q <= '0;
-      owed_room_q <= 1'b1;
-      stale_q <= '0;
-    end else begin
-      owed_q <= owed_next;
-      owed_room_q <= owed_room_next;
-      if (!rst_n) begin
-        // no handshake completes while the reset is asserted
-        stale_q <= owed_q;
-      end else if (response_handshake && stale_q != '0) begin
-        stale_q <= stale_q - OWED_BITS'(1);
-      end
-    end
-  end
+  assign response_accept = l1_rsp_valid && l1_rsp_ready_q && rst_n;
 
   // Load the free entry at the write pointer in every cycle in which the
   // port is ready, so that l1_rsp_valid, which arrives late, drives no data
@@ -224,7 +169,6 @@ module tcd_fill_engine
         skid_data_q[entry] <= l1_rsp_data;
         skid_addr_q[entry] <= l1_rsp_addr;
         skid_error_q[entry] <= l1_rsp_error;
-        skid_stale_q[entry] <= stale_q != '0;
       end
     end
   end
@@ -268,7 +212,7 @@ module tcd_fill_engine
 
   assign head_valid = skid_valid_q[skid_read_q];
   assign head_error = skid_error_q[skid_read_q];
-  assign head_match = expect_valid_q && outstanding_q != '0 && !skid_stale_q[skid_read_q]
+  assign head_match = expect_valid_q && outstanding_q != '0
                       && skid_addr_q[skid_read_q] == {expect_cluster_q, expect_line_q};
 
   assign expect_next_index = expect_valid_q ? expect_index_q + INDEX_BITS'(1) : expect_index_q;
@@ -321,7 +265,8 @@ module tcd_fill_engine
   assign write_request = head_valid && head_match && !head_error;
   assign write_address = {expect_slot_q, expect_line_q};
   assign write_data = skid_data_q[written_entry_q];
-  assign skid_pop = head_valid && (!head_match || head_error || write_grant);
+  assign skid_pop = rst_n ? head_valid && (!head_match || head_error || write_grant)
+                          : skid_drain && head_valid;
   assign skid_count_next = 2'(skid_valid_q[0]) + 2'(skid_valid_q[1])
                            + 2'(response_accept) - 2'(skid_pop);
 
@@ -332,13 +277,23 @@ module tcd_fill_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      written_entry_q <= 1'b0;
+    end else if (write_grant) begin
+      written_entry_q <= skid_read_q;
+    end
+  end
+
+  // Keep the beats that a core reset finds in the skid buffer, drop them at
+  // its second and third edges and clear the buffer from the fourth, so that
+  // an answer to an owed line taken before the reset still moves the record
+  // of owed lines.
+  always_ff @(posedge clk) begin
+    l1_rsp_ready_q <= skid_count_next < 2'd2;
+    if (skid_clear) begin
       skid_valid_q <= '0;
       skid_write_q <= 1'b0;
       skid_read_q <= 1'b0;
-      written_entry_q <= 1'b0;
-      l1_rsp_ready_q <= 1'b1;
     end else begin
-      l1_rsp_ready_q <= skid_count_next < 2'd2;
       if (skid_pop) begin
         skid_valid_q[skid_read_q] <= 1'b0;
         skid_read_q <= !skid_read_q;
@@ -347,13 +302,71 @@ module tcd_fill_engine
         skid_valid_q[skid_write_q] <= 1'b1;
         skid_write_q <= !skid_write_q;
       end
-      if (write_grant) begin
-        written_entry_q <= skid_read_q;
-      end
     end
   end
 
   assign l1_rsp_ready = l1_rsp_ready_q && rst_n;
+
+  // Lines owed from before the last core reset, as positions {list index,
+  // line} from old_head_q up to old_tail_q. The first edge of a core reset
+  // takes the positions of the lines owed then, unless older ones are still
+  // owed, and no miss is loaded while any are, so the list entries that name
+  // them stay in place. The L1 answers in request order, so a beat answers
+  // the oldest line only if it carries that line's address.
+  logic [POSITION_BITS-1:0] expect_position;
+  logic [POSITION_BITS-1:0] request_position;
+  logic [POSITION_BITS-1:0] old_head_q;
+  logic [POSITION_BITS-1:0] old_tail_q;
+  logic [POSITION_BITS-1:0] old_head_next;
+  logic [OLD_WAIT_BITS-1:0] old_wait_q;
+  logic [2:0]               reset_edges_q;
+  logic                     old_answer;
+  logic                     old_pop;
+
+  assign expect_position = {expect_index_q, expect_line_q};
+  assign request_position = {request_index_q, request_line_q};
+  assign old_head_next = old_head_q + POSITION_BITS'(1);
+  assign old_answer = old_owed_q && skid_addr_q[skid_read_q]
+                      == {request_history_q[old_head_q[SLOT_BITS+3:4]], old_head_q[3:0]};
+  assign old_pop = old_answer && skid_pop;
+  assign skid_drain = !rst_n && reset_edges_q[0] && !reset_edges_q[2];
+  assign skid_clear = !rst_n && reset_edges_q[2];
+
+  // count the first reset edges
+  always_ff @(posedge clk) begin
+    reset_edges_q <= {reset_edges_q[1:0], 1'b1} & {3{!rst_n}};
+  end
+
+  // Forget the old lines after 1,024 cycles without an answer, because a
+  // record from a random start can name lines that the L1 never owed. A
+  // reset of both domains together clears the record at once.
+  always_ff @(posedge clk) begin
+    if (!both_rst_n) begin
+      old_head_q <= '0;
+      old_tail_q <= '0;
+      old_owed_q <= 1'b0;
+      old_wait_q <= '0;
+    end else if (!rst_n && !reset_edges_q[0]) begin
+      if (!old_owed_q) begin
+        old_head_q <= expect_position;
+        old_tail_q <= request_position;
+        old_owed_q <= expect_position != request_position;
+      end
+      old_wait_q <= '0;
+    end else if (old_pop) begin
+      old_head_q <= old_head_next;
+      old_owed_q <= old_head_next != old_tail_q;
+      old_wait_q <= '0;
+    end else if (!rst_n || !old_owed_q) begin
+      old_wait_q <= '0;
+    end else if (old_wait_q == '1) begin
+      old_head_q <= old_tail_q;
+      old_owed_q <= 1'b0;
+      old_wait_q <= '0;
+    end else begin
+      old_wait_q <= old_wait_q + OLD_WAIT_BITS'(1);
+    end
+  end
 
   // Response events
   always_ff @(posedge clk) begin
@@ -391,7 +404,8 @@ module tcd_fill_engine
       assert (!miss_valid || (miss_write_q - expect_index_q) != INDEX_BITS'(SLOTS));
       assert (!response_accept || skid_valid_q != '1);
       assert (!write_grant || write_request);
-      assert (stale_q <= owed_q);
+      assert (!old_owed_q || (outstanding_q == '0 && !request_valid_q));
+      assert (outstanding_q <= 9'd256);
     end
   end
 
