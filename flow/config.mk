@@ -155,8 +155,9 @@ export CTS_CLUSTER_DIAMETER := 20
 export CTS_SIZES            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
 # Leaves of the core tree clocked more than this before the latest leaf at
-# SS, on placement estimates, get delay buffers. Routed, it is about 33 ps.
-export LEAF_WINDOW          := 44
+# SS, on placement estimates, get delay buffers. Sign-off's skew over every
+# clock pin read 4.3 ps more than the leaves' spread in run late_select.
+export LEAF_WINDOW          := 38
 # Port registers clocked more than this before the port registers' mean
 # arrival at SS get a delay buffer; sign-off allows 45.5 ps after routing
 export PORT_SKEW_MARGIN     := 30

@@ -124,14 +124,22 @@ module tcd_fill_engine
     end
   end
 
-  // Keep the cluster of each miss by its list index as well, so that the
-  // addresses of the lines owed at a core reset outlast the slot tags.
-  logic [SLOTS-1:0][CLUSTER_WIDTH-1:0] request_history_q;
-
   always_ff @(posedge clk) begin
     if (request_load && request_ahead) begin
       request_cluster_q <= tags[request_ahead_slot_q];
-      request_history_q[request_next_index[SLOT_BITS-1:0]] <= tags[request_ahead_slot_q];
+    end
+  end
+
+  // Keep the cluster of each miss by its list index as well, so that the
+  // addresses of the lines owed at a core reset outlast the slot tags. The
+  // entry is written from the request register, at the edge of the miss's
+  // first line request at the latest, so that the late l1_req_ready drives
+  // no enable of these registers.
+  logic [SLOTS-1:0][CLUSTER_WIDTH-1:0] request_history_q;
+
+  always_ff @(posedge clk) begin
+    if (request_valid_q) begin
+      request_history_q[request_index_q[SLOT_BITS-1:0]] <= request_cluster_q;
     end
   end
 
