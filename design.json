@@ -75,15 +75,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=malformed",
       "+test=l1_errors",
-      "+test=registers",
       "+test=core_reset",
-      "+test=axi_reset",
       "+test=reset_length +verilator+rand+reset+2",
-      "+test=back_to_back",
-      "+test=review_cases",
-      "+test=cache_order"
+      "+test=reset_apart +order=axi_first +lead=2 +gap=3 +then=registers +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_apart +order=axi_first +lead=5 +gap=10 +then=malformed +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_apart +order=axi_first +lead=3 +gap=6 +then=back_to_back +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_apart +order=core_first +lead=2 +gap=10 +then=axi_reset +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_apart +order=core_first +lead=5 +gap=3 +then=review_cases +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_apart +order=core_first +lead=4 +gap=7 +then=cache_order +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

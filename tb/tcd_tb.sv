@@ -12,7 +12,11 @@ module tcd_tb;
   localparam int TAINT_QUIET = 48;
   localparam int PEAK_CYCLES = 150;
   localparam int CLASSES = 16;
-  localparam int L1_OWED_LIMIT = 1023;
+  localparam int L1_OWED_LIMIT = 256;
+  localparam int OLD_LINE_TIMEOUT = 1024;
+
+  // Cycles allowed past the old-line timeout for a waiting miss to reach the L1 port
+  localparam int TIMEOUT_SLACK = 16;
 
   // The L1 model must hold more lines than the block can be owed
   localparam int L1_DEPTH = 2048;
@@ -550,6 +554,10 @@ module tcd_tb;
   bit          stall_armed = 1'b0;
   logic [28:0] stall_addr = '0;
   int          stale_at_release = 0;
+  longint      reset_end_cycle = -1;
+  bit          hold_armed = 1'b0;
+  logic [28:0] hold_addr = '0;
+  longint      stray_edge = -1;
   int          l1_error_events = 0;
   logic [24:0] errored_ids [$];
 
@@ -1083,8 +1091,21 @@ module tcd_tb;
         l1_pending[id] = pending_of(id) + 1;
         if (core_checking && rst_n)
           check_fill_request(l1_req_addr);
+        if (hold_armed && l1_req_addr == hold_addr) begin
+          l1.req_ready_percent = 0;
+          hold_armed = 1'b0;
+        end
       end
-      if (l1_rsp_valid && l1_rsp_ready) begin
+
+      // a response that answers no request is dropped and counted
+      if (l1_rsp_valid && l1_rsp_ready && l1.stray_presenting) begin
+        stray_edge = cycle;
+        if (rst_n)
+          expected[L1_DROPPED]++;
+        if (verbose)
+          say($sformatf("unrequested L1 response for cluster %0d line %0d", l1_rsp_addr[28:4], l1_rsp_addr[3:0]));
+      end
+      else if (l1_rsp_valid && l1_rsp_ready) begin
         logic [24:0] id;
         id = l1_rsp_addr[28:4];
         l1_outstanding--;
@@ -1098,6 +1119,8 @@ module tcd_tb;
         else if (stale_left > 0) begin
           stale_left--;
           expected[L1_DROPPED]++;
+          if (verbose)
+            say($sformatf("old L1 response for cluster %0d line %0d, %0d more to drop", id, l1_rsp_addr[3:0], stale_left));
         end
         else if (l1_rsp_error) begin
           expected[L1_ERRORS]++;
@@ -1342,6 +1365,7 @@ module tcd_tb;
     rst_n = 1'b1;
     @(posedge clk);
     #(delta_ns);
+    reset_end_cycle = cycle;
   endtask
 
   // Hold s_axi_aresetn low for exactly length aclk edges
@@ -2760,6 +2784,139 @@ module tcd_tb;
     end_of_run();
   endtask
 
+  // Core reset of the minimum length with the AXI slave left as it is. Start
+  // the L1 model after the reset's first edge, so that no request left
+  // valid by the random start state is taken at that edge.
+  task automatic apart_core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(delta_ns);
+    core_checking = 1'b1;
+    l1_reset();
+    repeat (15) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(delta_ns);
+    reset_end_cycle = cycle;
+    say($sformatf("rst_n sampled low at edges %0d to %0d", reset_end_cycle - 16, reset_end_cycle - 1));
+  endtask
+
+  // AXI reset of the minimum length with the core left as it is
+  task automatic apart_axi_reset();
+    longint first_edge;
+    axi.drive_point();
+    s_axi_aresetn = 1'b0;
+    @(posedge aclk);
+    #(delta_ns);
+    first_edge = cycle;
+    axi_checking = 1'b1;
+    repeat (15) @(posedge aclk);
+    axi.drive_point();
+    s_axi_aresetn = 1'b1;
+    @(posedge aclk);
+    #(delta_ns);
+    say($sformatf("s_axi_aresetn sampled low at the aclk edges from clk edge %0d to %0d", first_edge, cycle - 2));
+  endtask
+
+  // Power-up from a random start with the two resets apart, then six clusters three times each
+  task automatic test_reset_apart();
+    string order;
+    string first_reset;
+    int lead;
+    int gap;
+    int count_before;
+    longint first_miss;
+    longint first_line;
+    longint line_limit;
+    logic [24:0] ids [$];
+
+    order = "axi_first";
+    void'($value$plusargs("order=%s", order));
+    if (order == "axi_first")
+      first_reset = "AXI";
+    else if (order == "core_first")
+      first_reset = "core";
+    else
+      fail($sformatf("unknown reset order %s", order));
+    if (cycle != 0)
+      fail("reset_apart must start the run, from the power-up state");
+
+    // Hold every other input at 0 from power-up
+    l1.quiet = 1'b1;
+    tester0.mode = 2;
+    tester0.hold_value = 1'b0;
+    tester1.mode = 2;
+    tester1.hold_value = 1'b0;
+    axi.mode = 2;
+    axi.hold_value = 1'b0;
+    lead = 2 + random_below(4);
+    gap = 3 + random_below(8);
+    void'($value$plusargs("lead=%d", lead));
+    void'($value$plusargs("gap=%d", gap));
+    if (lead < 2 || gap < 3)
+      fail($sformatf("lead %0d and gap %0d: the resets must start 2 cycles after power-up and 3 cycles apart at least",
+                     lead, gap));
+    say($sformatf("resets apart from a random start, %s reset first, %0d cycles after power-up and %0d cycles between them",
+                  first_reset, lead, gap));
+
+    repeat (lead) @(posedge clk);
+    if (order == "axi_first") begin
+      apart_axi_reset();
+      repeat (gap - 1) @(posedge clk);
+      apart_core_reset();
+    end
+    else begin
+      apart_core_reset();
+      repeat (gap - 1) @(posedge clk);
+      apart_axi_reset();
+    end
+    step(2);
+    axi.mode = 0;
+    learn_lanes();
+    expected_control = control_reset;
+    check_identity();
+
+    // Request six clusters three times each, the L1 answering in 1 to 20 cycles
+    testers_ready();
+    l1.req_ready_percent = 100;
+    l1.rsp_stall_percent = 0;
+    l1.latency_min = 0;
+    l1.latency_max = 19;
+    for (int i = 0; i < 6; i++)
+      ids.push_back(fresh_id(pool[i % 2][i / 2]));
+    count_before = l1_request_count;
+    for (int round = 0; round < 3; round++)
+      foreach (ids[i])
+        send(ids[i]);
+    while (req_count == 0)
+      step(1);
+    first_miss = req_cycle[0];
+
+    // Allow the first line request to wait out the old-line timeout, since a
+    // random start can leave lines that the L1 never owed in the record
+    line_limit = reset_end_cycle + OLD_LINE_TIMEOUT;
+    if (line_limit < first_miss)
+      line_limit = first_miss;
+    line_limit += TIMEOUT_SLACK;
+    while (l1_request_count == count_before) begin
+      step(1);
+      if (cycle > line_limit)
+        fail($sformatf("no line request %0d cycles after the core reset and %0d after the first miss",
+                       cycle - reset_end_cycle, cycle - first_miss));
+    end
+    first_line = cycle;
+    say($sformatf("first miss at edge m+%0d, first line request at edge m+%0d", first_miss - reset_end_cycle,
+                  first_line - reset_end_cycle));
+
+    wait_until_idle("six clusters after the resets apart", 8000);
+    check_must_miss();
+    check_counters("after the resets apart");
+    say($sformatf("%0d requests completed after the resets apart", expected[CLUSTERS_DONE]));
+    end_of_run();
+  endtask
+
   // Whether two images give different corners for their first triangle
   function automatic bit first_triangle_differs(input int first, input int second);
     logic [17:0] corners_first;
@@ -2773,6 +2930,40 @@ module tcd_tb;
     return 1'b0;
   endfunction
 
+  // Cycles from the last answer to an old line to the next line request. A
+  // request that waited for the old-line timeout instead would come about a
+  // thousand cycles later.
+  localparam int RESUME_CYCLES = 64;
+
+  // Step until the L1 has answered every old line, failing at any line request
+  // before that, then wait for the first line request
+  task automatic old_lines_first(input string what, output longint last_answer, output longint first_request_edge,
+                                 input int limit = 4000);
+    int count_before;
+    int owed_before;
+    int waited;
+    count_before = l1_request_count;
+    waited = 0;
+    while (stale_left > 0) begin
+      owed_before = stale_left;
+      step(1);
+      waited++;
+      if (l1_request_count != count_before)
+        fail($sformatf("%s: line request at edge %0d while the L1 owed %0d lines from before the core reset",
+                       what, cycle, owed_before));
+      if (waited > limit)
+        fail($sformatf("%s: %0d old lines still owed after %0d cycles", what, stale_left, limit));
+    end
+    last_answer = cycle;
+    while (l1_request_count == count_before) begin
+      step(1);
+      if (cycle > last_answer + RESUME_CYCLES)
+        fail($sformatf("%s: no line request within %0d cycles of the last old line's answer at edge %0d",
+                       what, RESUME_CYCLES, last_answer));
+    end
+    first_request_edge = cycle;
+  endtask
+
   // Miss on a cluster, reset the core while its 16 lines are due, then change
   // the cluster in memory and miss on it again before the old lines return
   task automatic stale_fill(input int index, input bit with_error);
@@ -2784,6 +2975,9 @@ module tcd_tb;
     int r;
     longint accepted;
     longint handshake;
+    longint first_answer;
+    longint last_answer;
+    longint first_request_edge;
     logic [31:0] value;
 
     wait_until_idle("before the stale fill");
@@ -2837,20 +3031,12 @@ module tcd_tb;
     r = req_count - 1;
     if (req_image[r] != new_image)
       fail($sformatf("the request after the reset expects image %0d, not the new %0d", req_image[r], new_image));
+    first_answer = l1.fifo_due[l1.head] + 1;
 
-    // Require every new line request to go out before the first old line returns
-    waited = 0;
-    while (pending_of(id) < 32 && stale_left == 16) begin
-      step(1);
-      waited++;
-      if (waited > 400)
-        fail($sformatf("the miss after the reset made only %0d line requests", pending_of(id) - 16));
-    end
-    if (stale_left != 16)
-      fail($sformatf("the first old line returned when the new fill had requested only %0d lines",
-                     pending_of(id) - stale_left));
-    say($sformatf("new request at a+%0d, its 16 line requests out by a+%0d, old lines due from a+%0d",
-                  req_cycle[r] - accepted, cycle - accepted, l1.fifo_due[l1.head] + 1 - accepted));
+    // Expect the new fill's requests only once every old line is answered
+    old_lines_first("stale fill", last_answer, first_request_edge);
+    say($sformatf("new request at a+%0d, old lines answered from a+%0d to a+%0d, first new line request at a+%0d",
+                  req_cycle[r] - accepted, first_answer - accepted, last_answer - accepted, first_request_edge - accepted));
 
     wait_until_idle("after the stale fill");
     if (req_state[r] != DONE)
@@ -2869,85 +3055,82 @@ module tcd_tb;
     check_counters($sformatf("stale fill %0d", index));
   endtask
 
-  // Hold every L1 response back, run the count of owed lines up to its limit
-  // with misses and core resets, then return the lines
+  // Fail at any line request in the next cycles edges
+  task automatic expect_no_request(input int cycles, input string what);
+    int count_before;
+    count_before = l1_request_count;
+    for (int i = 0; i < cycles; i++) begin
+      step(1);
+      if (l1_request_count != count_before)
+        fail($sformatf("%s: line request at edge m+%0d with %0d lines from before the core reset owed",
+                       what, cycle - reset_end_cycle, stale_left));
+    end
+  endtask
+
+  // Hold every L1 response back and miss until the line requests stop, then
+  // reset the core with those lines owed and return them late
   task automatic owed_limit();
     int first_count;
-    int epoch_count;
-    int epoch_requests;
-    int sent;
-    int owed;
-    int idle;
-    int resets;
-    int waiting;
     int count_before;
+    int accepted_before;
+    int requests_before;
+    int sent;
+    int idle;
+    int misses;
+    int owed;
+    int want;
+    int old_lines;
     int waited;
-    longint response_edge;
+    longint answer_edge;
+    longint last_answer;
+    longint first_request_edge;
     logic [31:0] value;
 
-    wait_until_idle("before the owed-line limit");
+    wait_until_idle("before the owed lines");
     invalidate();
     l1_fixed_timing();
     l1.rsp_stall_percent = 100;
     first_count = l1_request_count;
-    epoch_count = l1_request_count;
-    epoch_requests = req_count;
-    say($sformatf("L1 responses held, misses and core resets until the L1 owes %0d lines", L1_OWED_LIMIT));
+    requests_before = req_count;
+    say("L1 responses held, distinct misses until the line requests stop");
 
-    // Miss until the line requests stop, then reset the core and miss again.
-    // The first epoch takes five misses only, so that the limit falls inside
-    // a later epoch with misses still waiting.
-    owed = 0;
-    idle = 0;
-    resets = 0;
+    // Miss until neither the request port nor the L1 port moves for 200 cycles
     sent = 0;
-    while (owed < L1_OWED_LIMIT) begin
-      if (send_id.size() < 2 && (resets > 0 || sent < 5)) begin
+    idle = 0;
+    while (idle < 200) begin
+      if (send_id.size() < 2 && sent < 40) begin
         send(fresh_id(pick_image(random_below(2))));
         sent++;
       end
       count_before = l1_request_count;
+      accepted_before = req_count;
       step(1);
-      owed = l1_request_count - first_count;
-      idle = (l1_request_count == count_before) ? idle + 1 : 0;
-      if (idle == 64) begin
-        waiting = 16 * (req_count - epoch_requests) - (l1_request_count - epoch_count);
-        if (waiting > 0)
-          fail($sformatf("l1_req_valid held at 0 with %0d lines owed and %0d lines of accepted misses not requested",
-                         owed, waiting));
-        if (l1_request_count == epoch_count || resets > 32)
-          fail($sformatf("no line request after core reset %0d with %0d lines owed", resets, owed));
-        say($sformatf("core reset %0d with %0d lines owed, %0d requested since the last reset",
-                      resets + 1, owed, l1_request_count - epoch_count));
-        core_reset(16);
-        drop_unsent();
-        resets++;
-        epoch_count = l1_request_count;
-        epoch_requests = req_count;
-        idle = 0;
-      end
+      idle = (l1_request_count == count_before && req_count == accepted_before) ? idle + 1 : 0;
     end
-    say($sformatf("the L1 owes %0d lines after %0d core resets, %0d of them from before the last",
-                  owed, resets, stale_left));
+    misses = req_count - requests_before;
+    owed = l1_request_count - first_count;
+    want = 16 * ((misses < SLOTS) ? misses : SLOTS);
+    say($sformatf("the L1 owes %0d lines for %0d accepted misses, with %0d more requests offered", owed, misses,
+                  sent - misses));
+    if (owed > L1_OWED_LIMIT)
+      fail($sformatf("the L1 owes %0d lines, more than the %0d of 16 misses", owed, L1_OWED_LIMIT));
+    if (owed != want)
+      fail($sformatf("l1_req_valid held at 0 with %0d lines owed for %0d accepted misses, expected %0d lines",
+                     owed, misses, want));
 
-    // Hold at the limit while misses wait
-    for (int i = 0; i < 200; i++) begin
-      if (l1_req_valid)
-        fail($sformatf("l1_req_valid is 1 while the L1 owes %0d lines", l1_request_count - first_count));
-      if (send_id.size() < 2)
-        send(fresh_id(pick_image(random_below(2))));
-      step(1);
-    end
-    if (l1_request_count - first_count != L1_OWED_LIMIT)
-      fail($sformatf("the L1 accepted %0d line requests in all, expected exactly %0d",
-                     l1_request_count - first_count, L1_OWED_LIMIT));
-    waiting = 16 * (req_count - epoch_requests) - (l1_request_count - epoch_count);
-    if (waiting < 2)
-      fail($sformatf("only %0d lines of accepted misses wait at the limit, too few to test it", waiting));
-    say($sformatf("l1_req_valid held at 0 for 200 cycles with %0d lines of misses waiting", waiting));
+    // Reset the core with every line held, and miss again at once
+    core_reset(16);
+    old_lines = stale_at_release;
+    if (old_lines != owed)
+      fail($sformatf("%0d lines from before the core reset, expected the %0d owed", old_lines, owed));
+    drop_unsent();
+    for (int i = 0; i < 3; i++)
+      send(fresh_id(pick_image(random_below(2))));
+    say($sformatf("core reset with %0d lines owed, then misses with every old line held", old_lines));
+    expect_no_request(900, "old lines held after the core reset");
 
-    // Return one line and expect exactly one more request
-    count_before = l1_request_count;
+    // Answer one old line, then hold the others past the old-line timeout
+    // counted from the core reset, but not from that answer
     stall_addr = l1.fifo_addr[l1.head];
     stall_armed = 1'b1;
     l1.rsp_stall_percent = 0;
@@ -2958,37 +3141,178 @@ module tcd_tb;
       if (waited > 100)
         fail("the L1 model did not return the first held line");
     end
-    response_edge = cycle;
+    answer_edge = cycle;
+    say($sformatf("one old line answered at edge m+%0d, the other %0d held", answer_edge - reset_end_cycle, stale_left));
+    expect_no_request(900, "old lines held after an answer to one of them");
+
+    // Return every old line
+    l1.rsp_stall_percent = 0;
+    old_lines_first("old lines returned", last_answer, first_request_edge);
+    say($sformatf("old lines answered by edge m+%0d, first line request at edge m+%0d",
+                  last_answer - reset_end_cycle, first_request_edge - reset_end_cycle));
+    wait_until_idle("after the old lines");
+    check_must_miss();
+    reg_read(COUNTER_BASE + 12'(4 * L1_DROPPED), value);
+    if (value != 32'(old_lines))
+      fail($sformatf("L1_DROPPED reads %0d, expected the %0d lines owed at the core reset", value, old_lines));
+    say($sformatf("%0d old lines dropped, %0d clusters filled and decoded after the core reset",
+                  old_lines, expected[CLUSTERS_DONE]));
+    check_counters("after the old lines");
+  endtask
+
+  // Hold the lines owed at a core reset past the old-line timeout
+  task automatic old_line_timeout();
+    int first_count;
+    int count_before;
+    int old_lines;
+    int waited;
+    longint first_request_edge;
+    logic [31:0] value;
+
+    wait_until_idle("before the old-line timeout");
+    invalidate();
+    l1_fixed_timing();
+    l1.rsp_stall_percent = 100;
+    first_count = l1_request_count;
+    say("four misses with every L1 response held, then a core reset");
+    for (int i = 0; i < 4; i++)
+      send(fresh_id(pick_image(random_below(2))));
     waited = 0;
-    while (l1_request_count == count_before) begin
+    while (l1_request_count - first_count < 64) begin
       step(1);
       waited++;
-      if (waited > 8)
-        fail($sformatf("no line request within 8 cycles of the response that left %0d lines owed",
-                       L1_OWED_LIMIT - 1));
+      if (waited > 400)
+        fail($sformatf("only %0d line requests for four misses", l1_request_count - first_count));
     end
-    say($sformatf("one line returned at edge %0d, one more line request at edge %0d", response_edge, cycle));
-    for (int i = 0; i < 200; i++) begin
-      if (l1_req_valid)
-        fail($sformatf("l1_req_valid is 1 again while the L1 owes %0d lines", l1_request_count - first_count - 1));
-      step(1);
-    end
-    if (l1_request_count != count_before + 1)
-      fail($sformatf("%0d line requests after one returned line, expected 1", l1_request_count - count_before));
+    step(20);
+    core_reset(16);
+    old_lines = stale_at_release;
+    if (old_lines != 64)
+      fail($sformatf("%0d lines from before the core reset, expected 64", old_lines));
 
-    // Return every line
+    // Miss again and wait for the block to forget the old lines
+    for (int i = 0; i < 2; i++)
+      send(fresh_id(pick_image(random_below(2))));
+    count_before = l1_request_count;
+    while (l1_request_count == count_before) begin
+      step(1);
+      if (cycle > reset_end_cycle + OLD_LINE_TIMEOUT + TIMEOUT_SLACK)
+        fail($sformatf("no line request %0d cycles after the core reset with the old lines unanswered",
+                       cycle - reset_end_cycle));
+    end
+    first_request_edge = cycle;
+    if (first_request_edge < reset_end_cycle + OLD_LINE_TIMEOUT)
+      fail($sformatf("line request at edge m+%0d, before the old-line timeout of %0d cycles, with %0d old lines unanswered",
+                     first_request_edge - reset_end_cycle, OLD_LINE_TIMEOUT, old_lines));
+    say($sformatf("first line request at edge m+%0d with the %0d old lines unanswered",
+                  first_request_edge - reset_end_cycle, old_lines));
+
+    // Return the forgotten lines ahead of the new ones. No fill expects
+    // their clusters, so each is dropped as a response that answers no
+    // request, and the fills behind them complete.
+    step(100);
     l1.rsp_stall_percent = 0;
-    wait_until_idle("after the owed-line limit");
-    if (stale_left != 0)
-      fail($sformatf("%0d lines from before the last core reset still to drop", stale_left));
-    reg_read(COUNTER_BASE + 12'(4 * L1_DROPPED), value);
-    if (value != 32'(stale_at_release))
-      fail($sformatf("L1_DROPPED reads %0d, expected the %0d lines owed at the end of the last core reset",
-                     value, stale_at_release));
+    wait_until_idle("after the old-line timeout");
     check_must_miss();
-    say($sformatf("%0d old lines dropped, %0d clusters filled and decoded after the last core reset",
-                  stale_at_release, expected[CLUSTERS_DONE]));
-    check_counters("after the owed-line limit");
+    reg_read(COUNTER_BASE + 12'(4 * L1_DROPPED), value);
+    if (value != 32'(old_lines))
+      fail($sformatf("L1_DROPPED reads %0d, expected the %0d forgotten lines", value, old_lines));
+    check_counters("after the old-line timeout");
+  endtask
+
+  // Two misses, one response that answers no request, and a core reset while
+  // 17 lines are owed. The second cluster then changes in memory and misses
+  // again while the old lines come back.
+  task automatic stray_fill(input int index, input bit after_reset);
+    logic [24:0] first;
+    logic [24:0] second;
+    logic [28:0] stray;
+    string when;
+    int first_image;
+    int old_image;
+    int new_image;
+    int r;
+    int dropped;
+    longint accepted;
+    longint handshake;
+    logic [31:0] value;
+
+    wait_until_idle("before the unrequested response");
+    invalidate();
+    first_image = pool[1][(3 * index) % pool_size[1]];
+    old_image = pool[1][(3 * index + 1) % pool_size[1]];
+    new_image = pool[0][(2 * index + int'(after_reset)) % pool_size[0]];
+    if (!first_triangle_differs(old_image, new_image) || l1.image[old_image * 16] == l1.image[new_image * 16])
+      fail($sformatf("images %0d and %0d share line 0 or decode alike, so the test could not tell them apart",
+                     old_image, new_image));
+    first = fresh_id(first_image);
+    second = fresh_id(old_image);
+    stray = {fresh_id(pool[2][index % pool_size[2]]), 4'(5 * index)};
+    when = after_reset ? "after" : "before";
+    say($sformatf("unrequested response %0d %s the core reset: clusters %0d and %0d, cluster %0d then changes from image %0d to %0d; cluster %0d line %0d never requested",
+                  index, when, first, second, second, old_image, new_image, stray[28:4], stray[3:0]));
+
+    // Stop taking line requests after line 0 of the second cluster
+    hold_addr = {second, 4'd0};
+    hold_armed = 1'b1;
+    send(first);
+    send(second);
+    wait_accepted();
+    accepted = req_cycle[req_count-2];
+
+    // Send the stray response while the first cluster's lines are owed
+    if (!after_reset) begin
+      while (cycle < accepted + 6)
+        step(1);
+      l1.send_stray(stray);
+      while (stray_edge <= accepted)
+        step(1);
+      if (pending_of(first) == 0 || stale_left != 0)
+        fail("the unrequested response did not come while the first cluster's lines were owed");
+    end
+    while (cycle < accepted + 24)
+      step(1);
+    if (hold_armed || pending_of(first) != 16 || pending_of(second) != 1 || l1_outstanding != 17)
+      fail($sformatf("%0d and %0d lines requested for the two clusters by a+24, %0d owed, expected 16, 1 and 17",
+                     pending_of(first), pending_of(second), l1_outstanding));
+
+    // Reset the core from a+25 for 16 cycles
+    core_reset(16);
+    l1.req_ready_percent = 100;
+    if (stale_at_release != 17)
+      fail($sformatf("%0d L1 lines were owed at the end of the core reset, expected 17", stale_at_release));
+
+    // Change the second cluster in memory, invalidate, and request it again
+    remap[second] = new_image;
+    l1.remap[second] = new_image;
+    reg_write(COMMAND_ADDR, 32'h1);
+    handshake = axi_write_cycle;
+    while (cycle < handshake + 2)
+      step(1);
+    send(second);
+    wait_accepted();
+    r = req_count - 1;
+    if (after_reset) begin
+      l1.send_stray(stray);
+      while (stray_edge <= req_cycle[r])
+        step(1);
+      if (stale_left != 17)
+        fail($sformatf("the unrequested response came after %0d old lines were answered", 17 - stale_left));
+    end
+    say($sformatf("requests at a and a+%0d, stray response at a+%0d, core reset to m = a+%0d, request again at a+%0d",
+                  req_cycle[req_count-2] - accepted, stray_edge - accepted, reset_end_cycle - accepted,
+                  req_cycle[r] - accepted));
+
+    wait_until_idle("after the unrequested response");
+    if (req_state[r] != DONE)
+      fail($sformatf("the request after the reset for cluster %0d did not end", second));
+
+    // Expect the old lines dropped, and the stray one with them after the reset
+    dropped = 17 + int'(after_reset);
+    reg_read(COUNTER_BASE + 12'(4 * L1_DROPPED), value);
+    if (value != 32'(dropped))
+      fail($sformatf("unrequested response %0d: L1_DROPPED reads %0d, expected %0d", index, value, dropped));
+    check_counters($sformatf("unrequested response %0d", index));
   endtask
 
   // L1 lines in flight across a core reset never land in a later fill
@@ -3018,8 +3342,17 @@ module tcd_tb;
       for (int i = 0; i < count; i++)
         stale_fill(i, 1'b1);
     end
-    if (only == "all" || only == "owed")
+    if (only == "all" || only == "stray") begin
+      say("a response that answers no request, before and after a core reset with 17 lines owed");
+      for (int i = 0; i < 4; i++) begin
+        stray_fill(i, 1'b0);
+        stray_fill(i, 1'b1);
+      end
+    end
+    if (only == "all" || only == "owed") begin
       owed_limit();
+      old_line_timeout();
+    end
   endtask
 
   task automatic test_reset_inflight();
@@ -3887,7 +4220,43 @@ module tcd_tb;
     $finish;
   end
 
+  // Model settings that a test does not set itself start as after power-up
+  task automatic model_defaults();
+    testers_ready();
+    tester0.hold_value = 1'b1;
+    tester1.hold_value = 1'b1;
+    l1_fixed_timing();
+    l1.error_percent = 0;
+    l1.force_active = 1'b0;
+    l1.quiet = 1'b0;
+    axi.mode = 0;
+    req_gap_percent = 0;
+    interval_armed = 1'b0;
+    peak_armed = 1'b0;
+    probe_armed = 1'b0;
+    stall_armed = 1'b0;
+    hold_armed = 1'b0;
+  endtask
+
+  // Watchdog limit of each test, in clk cycles
+  function automatic longint watchdog_of(input string name);
+    case (name)
+      "workload": return 60000;
+      "random": return 400000;
+      "back_to_back": return 250000;
+      "review_cases": return 250000;
+      "l1_errors": return 400000;
+      "cache_order": return 1500000;
+      "reset_apart": return 40000;
+      default: return 150000;
+    endcase
+  endfunction
+
+  // A test named by +then follows reset_apart in the same simulation, from
+  // its own power-up. This keeps the number of runs within what sign-off
+  // takes while each random start state still has a run of its own.
   initial begin : main
+    string then_name;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
@@ -3899,18 +4268,26 @@ module tcd_tb;
     tester0.rng_state = rng_state ^ 32'h1b87_3593;
     tester1.rng_state = rng_state ^ 32'hcc9e_2d51;
     axi.rng_state = rng_state ^ 32'h85eb_ca6b;
-    case (test_name)
-      "workload": watchdog_cycles = 60000;
-      "random": watchdog_cycles = 400000;
-      "back_to_back": watchdog_cycles = 250000;
-      "review_cases": watchdog_cycles = 250000;
-      "l1_errors": watchdog_cycles = 400000;
-      "cache_order": watchdog_cycles = 1500000;
-      default: watchdog_cycles = 150000;
-    endcase
+    then_name = "";
+    void'($value$plusargs("then=%s", then_name));
+    if (then_name != "" && test_name != "reset_apart")
+      fail("+then follows only +test=reset_apart");
+    watchdog_cycles = watchdog_of(test_name) + (then_name != "" ? watchdog_of(then_name) : 0);
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     load_cases();
     say($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+
+    // Run the power-up with the resets apart first, then the named test
+    if (test_name == "reset_apart") begin
+      test_reset_apart();
+      if (then_name != "") begin
+        say("test reset_apart done");
+        model_defaults();
+        test_name = then_name;
+        say($sformatf("test %s, seed %0d", test_name, seed));
+      end
+    end
+
     case (test_name)
       "workload": test_workload();
       "random": test_random();
@@ -3920,6 +4297,7 @@ module tcd_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "reset_length": test_reset_length();
+      "reset_apart": ;
       "reset_inflight": test_reset_inflight();
       "back_to_back": test_back_to_back();
       "review_cases": test_review_cases();

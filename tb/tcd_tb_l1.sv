@@ -44,6 +44,14 @@ module tcd_tb_l1 #(
   logic [24:0] unexpected_cluster = '1;
   logic [3:0]  unexpected_line = '0;
 
+  // One response that answers no request, sent ahead of the lines due
+  bit          stray_waiting = 1'b0;
+  logic [28:0] stray_addr = '0;
+  bit          stray_presenting = 1'b0;
+
+  // Ports held at 0 until the test starts the model
+  bit          quiet = 1'b0;
+
   // Outstanding lines in request order
   logic [28:0]  fifo_addr [0:DEPTH-1];
   logic         fifo_error [0:DEPTH-1];
@@ -115,12 +123,20 @@ module tcd_tb_l1 #(
     taken = 1'b0;
     force_active = 1'b0;
     unexpected_left = 0;
+    stray_waiting = 1'b0;
+    stray_presenting = 1'b0;
     enable = 1'b1;
+  endtask
+
+  // Offer one response for addr at the next free cycle, ahead of any line due
+  task automatic send_stray(input logic [28:0] addr);
+    stray_addr = addr;
+    stray_waiting = 1'b1;
   endtask
 
   // Whether l1_rsp_valid will be 1 at the next edge, when no stall is drawn
   function automatic bit next_valid();
-    return (presenting && !taken) || (count > 0 && fifo_due[head] <= cycle);
+    return (presenting && !taken) || stray_waiting || (count > 0 && fifo_due[head] <= cycle);
   endfunction
 
   // Take requests and retire responses at the edge
@@ -140,8 +156,10 @@ module tcd_tb_l1 #(
     if (enable) begin
       if (presenting && l1_rsp_ready) begin
         taken = 1'b1;
-        head = (head + 1) % DEPTH;
-        count--;
+        if (!stray_presenting) begin
+          head = (head + 1) % DEPTH;
+          count--;
+        end
       end
       if (l1_req_valid && l1_req_ready) begin
         logic [24:0] cluster;
@@ -191,7 +209,14 @@ module tcd_tb_l1 #(
 
   // Drive the ports away from the rising edge
   always @(negedge clk) begin
-    if (!enable) begin
+    if (!enable && quiet) begin
+      l1_req_ready = 1'b0;
+      l1_rsp_valid = 1'b0;
+      l1_rsp_error = 1'b0;
+      l1_rsp_addr = '0;
+      l1_rsp_data = '0;
+    end
+    else if (!enable) begin
       logic [31:0] bits;
       bits = next_random();
       l1_req_ready = bits[0];
@@ -205,8 +230,17 @@ module tcd_tb_l1 #(
       if (taken) begin
         presenting = 1'b0;
         taken = 1'b0;
+        stray_presenting = 1'b0;
       end
-      if (!presenting && count > 0 && fifo_due[head] <= cycle && !chance(rsp_stall_percent)) begin
+      if (!presenting && stray_waiting) begin
+        presenting = 1'b1;
+        stray_presenting = 1'b1;
+        stray_waiting = 1'b0;
+        l1_rsp_addr = stray_addr;
+        l1_rsp_error = 1'b0;
+        l1_rsp_data = random_line();
+      end
+      else if (!presenting && count > 0 && fifo_due[head] <= cycle && !chance(rsp_stall_percent)) begin
         presenting = 1'b1;
         l1_rsp_addr = fifo_addr[head];
         l1_rsp_error = fifo_error[head];
