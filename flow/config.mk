@@ -154,10 +154,13 @@ export CTS_CLUSTER_SIZE     := 10
 export CTS_CLUSTER_DIAMETER := 20
 export CTS_SIZES            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
-# Leaves of the core tree clocked more than this before the latest leaf at
-# SS, on placement estimates, get delay buffers. Sign-off's skew over every
-# clock pin read 4.3 ps more than the leaves' spread in run late_select.
-export LEAF_WINDOW          := 38
+# Leaves of the core tree that would be clocked, routed, more than this
+# before the latest leaf at SS get delay buffers. Routed arrivals are taken
+# as LEAF_SCALE times the placement estimates plus a constant, and the delay
+# cells as their own delay, which run owed_record_wide missed by padding on
+# the estimates alone (39.4 ps between leaves there, 51.7 ps routed).
+export LEAF_WINDOW          := 32
+export LEAF_SCALE           := 0.75
 # Port registers clocked more than this before the port registers' mean
 # arrival at SS get a delay buffer; sign-off allows 45.5 ps after routing
 export PORT_SKEW_MARGIN     := 30

@@ -176,7 +176,7 @@ proc repair_clock_slew {limit sizes} {
 }
 repair_clock_slew $::env(CLOCK_SLEW) $::env(CTS_SIZES)
 
-# Mean arrival at SS of the clock pins on each leaf net, registers and
+# Latest arrival at SS of the clock pins on each leaf net, registers and
 # SRAMs alike, in ps, with the pins, by the net's driver
 proc leaf_arrivals {clock} {
   sta::worst_slack_cmd max
@@ -193,29 +193,39 @@ proc leaf_arrivals {clock} {
     dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [list [expr {[dict get $times $clock SS] * 1e12}] $pin]
   }
   return [dict map {leaf pins} $leaves {
-    list [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}] [lmap pin $pins {lindex $pin 1}]
+    list [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 0}]] [lmap pin $pins {lindex $pin 1}]
   }]
 }
 
-# Add delay in front of each leaf of the core tree that arrives more than
-# LEAF_WINDOW ps before the latest leaf at SS. The tree builder balances the
-# gated branches of the cache and the lane against the free registers only
-# coarsely, and the SRAMs' own buffers hang at fixed levels. A leaf net that
-# also feeds tree buffers gets its delay on its clock pins alone. Placement
-# estimates read the routed arrivals as 0.75 times theirs plus a constant,
-# within 4 ps (one standard deviation), so the window is set there.
+# Add delay in front of each leaf of the core tree that would arrive, routed,
+# more than LEAF_WINDOW ps before the latest leaf at SS. The tree builder
+# balances the gated branches of the cache and the lane against the free
+# registers only coarsely, and the SRAMs' own buffers hang at fixed levels.
+# A leaf net that also feeds tree buffers gets its delay on its clock pins
+# alone. Placement estimates read the routed tree's arrivals as LEAF_SCALE
+# times theirs plus a constant, while the delay cells keep their delay, so
+# each leaf is judged and padded on its routed equivalent: the scaled
+# estimate plus the unscaled share of the delay already added in front of it.
+# A leaf counts at its latest pin, so that a lockup latch, which reads about
+# 20 ps after the registers on its leaf, stays inside the window.
 set delay_cells [list {BUFx2_ASAP7_75t_L} 18 {BUFx4_ASAP7_75t_L} 25 \
   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} 36 {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} 43 \
   {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L} 50 {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L} 75]
+set scale $::env(LEAF_SCALE)
+set padding [dict create]
 set added 0
 for {set round 1} {$round <= 3} {incr round} {
-  set leaves [leaf_arrivals clk]
+  set leaves [dict map {leaf value} [leaf_arrivals clk] {
+    set pad [expr {[dict exists $padding $leaf] ? [dict get $padding $leaf] : 0.0}]
+    lset value 0 [expr {$scale * [lindex $value 0] + (1.0 - $scale) * $pad}]
+    set value
+  }]
   set means [lmap {leaf value} $leaves {lindex $value 0}]
   set high [tcl::mathfunc::max {*}$means]
   set low [expr {$high - $::env(LEAF_WINDOW)}]
   set middle [expr {$high - $::env(LEAF_WINDOW) / 2.0}]
   set early [dict filter $leaves script {leaf value} {expr {[lindex $value 0] < $low}}]
-  puts [format "cts: leaf round %d, %d leaves from %.1f to %.1f ps, %d more than %s ps early" $round \
+  puts [format "cts: leaf round %d, %d leaves from %.1f to %.1f ps routed, %d more than %s ps early" $round \
     [dict size $leaves] [tcl::mathfunc::min {*}$means] $high [dict size $early] $::env(LEAF_WINDOW)]
   if {![dict size $early]} {
     break
@@ -232,11 +242,13 @@ for {set round 1} {$round <= 3} {incr round} {
       set gap [expr {$low + 4.0 - $arrival}]
     }
     set choice ""
+    set delay 0
     set error 1e9
-    foreach {cells delay} $delay_cells {
-      if {abs($gap - $delay) < $error} {
-        set error [expr {abs($gap - $delay)}]
+    foreach {cells cell_delay} $delay_cells {
+      if {abs($gap - $cell_delay) < $error} {
+        set error [expr {abs($gap - $cell_delay)}]
         set choice $cells
+        set delay $cell_delay
       }
     }
     set inst [$block findInst $leaf]
@@ -260,13 +272,15 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 
     # Each insertion goes between the loads and their net, so the cells
-    # form a chain
+    # form a chain. The pins' new driver carries the leaf's delay on.
+    set pad [expr {([dict exists $padding $leaf] ? [dict get $padding $leaf] : 0.0) + $delay}]
     foreach cell $choice {
       insert_buffer -load_pins $loads -buffer_cell $cell \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name leaf_delay_$added -net_name leaf_delay_net_$added
       incr added
     }
+    dict set padding [expr {$pure ? $leaf : "leaf_delay_[expr {$added - 1}]"}] $pad
   }
   set placed [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] leaf_delay_*]]
   if {$placed != $added} {
