@@ -558,6 +558,7 @@ module tcd_tb;
   bit          hold_armed = 1'b0;
   logic [28:0] hold_addr = '0;
   longint      stray_edge = -1;
+  int          stray_responses = 0;
   int          l1_error_events = 0;
   logic [24:0] errored_ids [$];
 
@@ -1100,6 +1101,7 @@ module tcd_tb;
       // a response that answers no request is dropped and counted
       if (l1_rsp_valid && l1_rsp_ready && l1.stray_presenting) begin
         stray_edge = cycle;
+        stray_responses++;
         if (rst_n)
           expected[L1_DROPPED]++;
         if (verbose)
@@ -3315,6 +3317,199 @@ module tcd_tb;
     check_counters($sformatf("unrequested response %0d", index));
   endtask
 
+  // Responses for line 0 of a waiting miss that answer no request: after a
+  // core reset with old lines owed, or with the miss's first line request
+  // held at the L1 port. They carry line 0 of another cluster, so a fill
+  // that took one would decode wrongly.
+  task automatic stray_line_zero(input bit with_old_lines);
+    logic [24:0] id;
+    int pick;
+    int image;
+    int other;
+    int count_before;
+    int old_lines;
+    int waited;
+    int r;
+    int strays_before;
+    string wait_reason;
+    longint accepted;
+    longint first_stray;
+    longint last_answer;
+    longint first_request_edge;
+    logic [31:0] value;
+
+    wait_until_idle("before the response for a waiting miss");
+    l1_fixed_timing();
+    pick = random_below(pool_size[1]);
+    image = pool[1][pick];
+    other = pool[1][(pick + 1) % pool_size[1]];
+    if (l1.image[image * 16] == l1.image[other * 16])
+      fail($sformatf("images %0d and %0d share line 0, so the test could not tell them apart", image, other));
+    id = fresh_id(image);
+
+    // Owe the L1 one miss's lines across the core reset
+    if (with_old_lines) begin
+      l1.rsp_stall_percent = 100;
+      count_before = l1_request_count;
+      send(fresh_id(pick_image(2)));
+      waited = 0;
+      while (l1_request_count - count_before < 16) begin
+        step(1);
+        waited++;
+        if (waited > 200)
+          fail($sformatf("only %0d line requests of a miss with the responses held", l1_request_count - count_before));
+      end
+    end
+    core_reset(16);
+    old_lines = stale_at_release;
+    if (old_lines != (with_old_lines ? 16 : 0))
+      fail($sformatf("%0d L1 lines owed at the end of the core reset, expected %0d", old_lines,
+                     with_old_lines ? 16 : 0));
+    wait_reason = "behind 16 old lines";
+    if (!with_old_lines) begin
+      l1.req_ready_percent = 0;
+      wait_reason = "with l1_req_ready at 0";
+    end
+
+    // Miss, and send line 0 of that cluster once its fill expects the line,
+    // before the line is requested. Send it on two successive edges, so that
+    // the check does not rest on the cycle in which the line arrives.
+    count_before = l1_request_count;
+    send(id);
+    wait_accepted();
+    r = req_count - 1;
+    accepted = req_cycle[r];
+    while (cycle < accepted + 16)
+      step(1);
+    strays_before = stray_responses;
+    l1.send_stray({id, 4'd0}, other, 2);
+    first_stray = -1;
+    waited = 0;
+    while (stray_responses < strays_before + 2) begin
+      step(1);
+      if (stray_responses == strays_before + 1)
+        first_stray = stray_edge;
+      waited++;
+      if (waited > 20)
+        fail($sformatf("the L1 model sent %0d of the 2 unrequested responses", stray_responses - strays_before));
+    end
+    if (stray_edge != first_stray + 1)
+      fail($sformatf("the unrequested responses were taken at edges a+%0d and a+%0d, not on successive edges",
+                     first_stray - accepted, stray_edge - accepted));
+    if (l1_request_count != count_before || stale_left != old_lines)
+      fail($sformatf("%0d line requests and %0d old-line answers before the unrequested responses, expected none",
+                     l1_request_count - count_before, old_lines - stale_left));
+    say($sformatf("cluster %0d (image %0d) waits for line 0 %s; unrequested line 0 with the data of image %0d at a+%0d and a+%0d",
+                  id, image, wait_reason, other, first_stray - accepted, stray_edge - accepted));
+
+    // Release the L1 and expect the cluster's own triangles
+    l1.rsp_stall_percent = 0;
+    l1.req_ready_percent = 100;
+    if (with_old_lines)
+      old_lines_first("unrequested line 0 behind old lines", last_answer, first_request_edge);
+    wait_until_idle("after the unrequested line 0");
+    if (req_state[r] != DONE)
+      fail($sformatf("the request for cluster %0d did not end", id));
+    reg_read(COUNTER_BASE + 12'(4 * L1_DROPPED), value);
+    if (value != 32'(old_lines + 2))
+      fail($sformatf("unrequested line 0: L1_DROPPED reads %0d, expected %0d", value, old_lines + 2));
+    check_counters("unrequested line 0");
+  endtask
+
+  // Misses held in one round of the history check. With the responses held,
+  // one lane takes nine misses before req_ready falls.
+  localparam int HISTORY_MISSES = 9;
+
+  // Cluster ID whose bits above the low four are all 1s or all 0s. The low
+  // four bits give the list index, or its complement with the 0s, so every
+  // bit of a history entry is 1 in one pattern and 0 in the other.
+  function automatic logic [24:0] history_id(input int index, input bit ones);
+    if (ones)
+      return {21'h1f_ffff, 4'(index)};
+    return {21'h0, ~4'(index)};
+  endfunction
+
+  // Old lines at every entry of the miss history, in four rounds. Each round
+  // holds nine misses from a known list index, resets the core and returns
+  // them, and the block must resume at once. The rounds from index 0 and 7,
+  // then 1 and 8, cover all sixteen entries with each pattern.
+  task automatic old_line_history();
+    int first_index [0:3];
+    bit ones [0:3];
+    int misses;
+    int next_misses;
+    int count_before;
+    int waited;
+    int old_lines;
+    longint last_answer;
+    longint first_request_edge;
+    logic [31:0] value;
+
+    first_index = '{0, 7, 1, 8};
+    ones = '{1'b1, 1'b1, 1'b0, 1'b0};
+    wait_until_idle("before the miss history");
+    l1_fixed_timing();
+    say("old lines at every entry of the miss history, with cluster IDs of all 1s and all 0s");
+
+    // Start the miss list at index 0
+    core_reset(16);
+    if (stale_at_release != 0)
+      fail($sformatf("%0d L1 lines owed at the start of the miss history, expected none", stale_at_release));
+    misses = 0;
+
+    for (int round = 0; round < 4; round++) begin
+      // Advance the list with short clusters and header errors
+      while (misses < first_index[round]) begin
+        send(fresh_id(pick_image(2 + random_below(5))));
+        misses++;
+      end
+      wait_until_idle("before the held misses");
+
+      // Hold the responses and miss at the list indexes wanted
+      l1.rsp_stall_percent = 100;
+      count_before = l1_request_count;
+      for (int i = 0; i < HISTORY_MISSES; i++)
+        send(history_id((first_index[round] + i) % SLOTS, ones[round]));
+      waited = 0;
+      while (l1_request_count - count_before < 16 * HISTORY_MISSES) begin
+        step(1);
+        waited++;
+        if (waited > 600)
+          fail($sformatf("miss history: only %0d line requests for %0d misses with the responses held",
+                         l1_request_count - count_before, HISTORY_MISSES));
+      end
+      say($sformatf("miss history round %0d: list indexes %0d to %0d hold clusters %h to %h, %0d lines owed",
+                    round, first_index[round], first_index[round] + HISTORY_MISSES - 1,
+                    history_id(first_index[round] % SLOTS, ones[round]),
+                    history_id((first_index[round] + HISTORY_MISSES - 1) % SLOTS, ones[round]),
+                    l1_outstanding));
+
+      // Reset the core with the lines owed
+      core_reset(16);
+      old_lines = stale_at_release;
+      if (old_lines != 16 * HISTORY_MISSES)
+        fail($sformatf("miss history: %0d lines from before the core reset, expected %0d",
+                       old_lines, 16 * HISTORY_MISSES));
+
+      // Miss again, up to the next round's first index, and return the old lines
+      next_misses = (round < 3) ? first_index[round+1] : 1;
+      for (int i = 0; i < next_misses; i++)
+        send(fresh_id(pick_image(2 + random_below(5))));
+      misses = next_misses;
+      l1.rsp_stall_percent = 0;
+      old_lines_first($sformatf("miss history round %0d", round), last_answer, first_request_edge);
+      say($sformatf("old lines answered by edge m+%0d, first line request at edge m+%0d",
+                    last_answer - reset_end_cycle, first_request_edge - reset_end_cycle));
+      wait_until_idle("after the old lines of the miss history");
+      check_must_miss();
+      reg_read(COUNTER_BASE + 12'(4 * L1_DROPPED), value);
+      if (value != 32'(old_lines))
+        fail($sformatf("miss history round %0d: L1_DROPPED reads %0d, expected the %0d lines owed at the core reset",
+                       round, value, old_lines));
+      check_counters($sformatf("miss history round %0d", round));
+    end
+  endtask
+
   // L1 lines in flight across a core reset never land in a later fill
   task automatic reset_inflight_cases();
     int count;
@@ -3348,10 +3543,14 @@ module tcd_tb;
         stray_fill(i, 1'b0);
         stray_fill(i, 1'b1);
       end
+      say("an unrequested response for line 0 of a miss that waits for its first line request");
+      stray_line_zero(1'b1);
+      stray_line_zero(1'b0);
     end
     if (only == "all" || only == "owed") begin
       owed_limit();
       old_line_timeout();
+      old_line_history();
     end
   endtask
 

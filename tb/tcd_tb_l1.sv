@@ -44,9 +44,11 @@ module tcd_tb_l1 #(
   logic [24:0] unexpected_cluster = '1;
   logic [3:0]  unexpected_line = '0;
 
-  // One response that answers no request, sent ahead of the lines due
+  // Responses that answer no request, sent back to back ahead of the lines due
   bit          stray_waiting = 1'b0;
+  int          stray_copies = 0;
   logic [28:0] stray_addr = '0;
+  int          stray_image = -1;
   bit          stray_presenting = 1'b0;
 
   // Ports held at 0 until the test starts the model
@@ -124,13 +126,17 @@ module tcd_tb_l1 #(
     force_active = 1'b0;
     unexpected_left = 0;
     stray_waiting = 1'b0;
+    stray_copies = 0;
     stray_presenting = 1'b0;
     enable = 1'b1;
   endtask
 
-  // Offer one response for addr at the next free cycle, ahead of any line due
-  task automatic send_stray(input logic [28:0] addr);
+  // Offer copies of one response for addr from the next free cycle, ahead of
+  // any line due, with random data or with that line of the image given
+  task automatic send_stray(input logic [28:0] addr, input int data_image = -1, input int copies = 1);
     stray_addr = addr;
+    stray_image = data_image;
+    stray_copies = copies;
     stray_waiting = 1'b1;
   endtask
 
@@ -235,10 +241,14 @@ module tcd_tb_l1 #(
       if (!presenting && stray_waiting) begin
         presenting = 1'b1;
         stray_presenting = 1'b1;
-        stray_waiting = 1'b0;
+        stray_copies--;
+        stray_waiting = stray_copies > 0;
         l1_rsp_addr = stray_addr;
         l1_rsp_error = 1'b0;
-        l1_rsp_data = random_line();
+        if (stray_image >= 0)
+          l1_rsp_data = image[stray_image * 16 + int'(stray_addr[3:0])];
+        else
+          l1_rsp_data = random_line();
       end
       else if (!presenting && count > 0 && fifo_due[head] <= cycle && !chance(rsp_stall_percent)) begin
         presenting = 1'b1;
