@@ -97,9 +97,12 @@ named by their ``+test`` argument.
        responses that are not the expected line are dropped in the same way
        and leave the record as it is.
      - ``+test=core_reset`` (core reset in mid-fill with the L1 model still
-       returning old lines, then a miss to another cluster, and ten clusters
+       returning old lines, then a miss to another cluster, ten clusters
        changed and requested again across a core reset, with and without an
-       L1 error on an old line).
+       L1 error on an old line, a response that answers no request before
+       and after the reset, the wait for the old lines and its timeout) and
+       ``+test=reset_apart`` (power-up from a random start with the two
+       resets apart, in both orders).
    * - DR-8
      - A bad header ends a cluster before any vertex is written, and the swap
        does not come and the lane stops with two pins held. A bad reuse index

@@ -80,11 +80,11 @@ The block keeps the address of every line request that the L1 has accepted
 and not yet answered. Because the L1 answers in request order, a response
 answers the oldest of these requests when its ``l1_rsp_addr`` is that line's
 address, and otherwise it answers none. The block requests lines for at most
-16 misses ahead, so the L1 owes it at most 256 lines. A response whose
-``l1_rsp_addr`` is not the line that the block expects next, or that arrives
-while no fill expects a line, is accepted, dropped and counted in
-``L1_DROPPED``. A response that answers no request leaves the record as it
-is.
+16 misses ahead, so the L1 owes it at most 256 lines. A response is written
+into a fill only if it answers the oldest request made since the last core
+reset, which is the line that the block expects next. Any other response is
+accepted, dropped and counted in ``L1_DROPPED``, and one that answers no
+request leaves the record as it is.
 
 A core reset keeps the record. The lines that the L1 owes at the reset's
 first edge (edge k in section *Resets*) become old lines. Their answers are

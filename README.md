@@ -190,13 +190,18 @@ This is one level, so there is no flat timing across a hierarchy to run.
   (`clk`) and from 99.4 to 38.3 ps (`scan_clk`), the hold buffers from
   5,574 to 2,215 and the placed cells from 74,747 to 71,502.
 
-- L1 lines owed across a core reset: the fill engine counts the lines that
-  the L1 owes through a core reset and drops that many responses after it,
-  whatever their address; a core reset with an AXI reset clears the count,
-  and requests wait while 1,023 lines are owed. `+test=core_reset` checks
-  ten clusters changed and requested again across a reset, with and
-  without an L1 error on an old line, and the 1,023-line limit
-  (`+test=reset_inflight` runs these alone); they fail on release 1.3's RTL.
+- L1 lines owed across a core reset: the fill engine keeps the addresses of
+  the lines that the L1 owes, drops the answers to the lines owed at a core
+  reset and requests no line until they are answered, or until 1,024 cycles
+  pass without an answer; a response that answers no request leaves the
+  record as it is. `+test=core_reset` checks ten clusters changed and
+  requested again across a reset, with and without an L1 error on an old
+  line, an unrequested response before and after the reset, the wait after
+  the reset and the 1,024-cycle timeout (`+test=reset_inflight` runs these
+  alone). `+test=reset_apart` powers up from a random start with the two
+  resets apart, in both orders, and requests six clusters three times
+  each; its six runs of the bench each go on to one of the other tests
+  (`+then=`). These fail on release 1.4's RTL.
 - The `shift` constraints leave `scan_en` free, and sign-off's shift
   session times the scan input of all 12,032 scan flops (run
   `late_select`: 63,668 timed endpoints against release 1.3's 51,540, and
@@ -221,6 +226,14 @@ This is one level, so there is no flat timing across a hierarchy to run.
 
 ## What is open
 
+- Main carries a repair of release 1.4's record of the L1 lines owed across
+  a core reset (commits c8ab202 to ba91f70: the fill engine, the bench, the
+  interface and the clock tree's leaf step). A power-up with the two resets
+  apart could hang release 1.4, and a response that answered no request
+  could let an old line into a new fill. This repair is not laid out and
+  signed off yet: the layout, views and figures in this README are release
+  1.4's, of commit 30c7e88 (`runs/release.rst`, sections *Run
+  history_load* and *Run owed_record_wide* for the layouts tried so far).
 - The flow reads input paths about 1 ps better than sign-off (+0.4 against
   -0.9 ps in `owed_select`), and its routed repair in the ECO stage works
   only below 0 ps, so a routed layout with less setup margin than
