@@ -62,14 +62,20 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 
 # Swap the drivers of pins over the slew limit, data and clock alike; pin
-# slews read in ps
+# slews read in ps. A weak driver's own output can read over the limit
+# while its load reads under it (a hold buffer on an SRAM data pin read
+# 335 ps at its output and 252 ps at the SRAM), so outputs are checked too.
 set count 0
-foreach pin [get_pins -hierarchical -filter "direction==input"] {
+foreach pin [concat [get_pins -hierarchical -filter "direction==input"] [get_pins -hierarchical -filter "direction==output"]] {
   set limit [expr {[sta::is_clock $pin] ? $::env(ECO_CLOCK_SLEW) : $::env(ECO_DATA_SLEW)}]
   if {[get_property $pin slew_max] <= $limit} {
     continue
   }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  }
   if {[llength $driver]} {
     incr count [swap_to_slvt [get_cells -of_objects $driver]]
   }
