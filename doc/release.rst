@@ -363,6 +363,13 @@ with release 1.1's databases and figures.
 Known limits
 ------------
 
+- Release 1.4 can hang after a power-up with the two resets applied apart,
+  which the integration notes allow: its count of owed L1 lines keeps its
+  power-up value. Apply both resets together at power-up, and reset the L1
+  with them. A response that answers no line request also lowers that
+  count, so after a core reset one line owed from before it can land in a
+  new fill of a cluster that changed in memory. The repair on main is not
+  yet laid out and signed off (README, section *What is open*).
 - One decode lane gives the block one triangle per cycle. A second lane is a
   change of ``LANES`` and a new layout.
 - The SRAMs are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``, with

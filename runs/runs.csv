@@ -72,3 +72,9 @@ repair_margin,global_route,-20.2,,,,,,
 late_select,global_route,9.5,0.0,10.0,0,,,71814
 late_select,eco,23.1,0.0,4.1,,0,,71815
 late_select,signoff,24.1,,4.1,,0,10267,71815
+history_load,cts,-21.6,-1527.6,-0.6,,,,
+owed_record_wide,global_route,7.6,0.0,10.0,0,,,
+owed_record_wide,eco,20.8,0.0,2.1,,0,,74964
+owed_record,global_route,9.8,0.0,1.6,0,,,74303
+owed_record,eco,18.6,0.0,2.6,,0,,74317
+owed_record,signoff,18.6,,2.6,,0,10642,74317

@@ -227,13 +227,21 @@ This is one level, so there is no flat timing across a hierarchy to run.
 ## What is open
 
 - Main carries a repair of release 1.4's record of the L1 lines owed across
-  a core reset (commits c8ab202 to ba91f70: the fill engine, the bench, the
-  interface and the clock tree's leaf step). A power-up with the two resets
-  apart could hang release 1.4, and a response that answered no request
-  could let an old line into a new fill. This repair is not laid out and
-  signed off yet: the layout, views and figures in this README are release
-  1.4's, of commit 30c7e88 (`runs/release.rst`, sections *Run
-  history_load* and *Run owed_record_wide* for the layouts tried so far).
+  a core reset (commits c8ab202 to 41858d4: the fill engine, the bench, the
+  interface, the clock tree's leaf step and the ECO stage's slew swap). A
+  power-up with the two resets apart could hang release 1.4, and a response
+  that answered no request could let an old line into a new fill. No
+  layout of the repair is signed off: the layout, views and figures in this
+  README are release 1.4's, of commit 30c7e88. Run `owed_record` (commit
+  ba91f70) meets setup (+18.6 ps at SS), hold, IR drop, DRC, LVS and the
+  `clk` skew at SS (44.1 ps), with 74,317 placed cells, but its sign-off
+  failed two items: one hold buffer's output slew (335.1 ps against 320,
+  mended in the ECO stage by commit 41858d4) and the die-area goal (33,962
+  um2 against at most 33,600), because the floorplan sizes the core from
+  the larger netlist at 47% utilization. Keeping the frozen outline would
+  start at about 48% utilization. The layout must be built again once that
+  is settled (`runs/release.rst`, sections *Run history_load*, *Run
+  owed_record_wide* and *Run owed_record*).
 - The flow reads input paths about 1 ps better than sign-off (+0.4 against
   -0.9 ps in `owed_select`), and its routed repair in the ECO stage works
   only below 0 ps, so a routed layout with less setup margin than
