@@ -239,7 +239,7 @@ This is one level, so there is no flat timing across a hierarchy to run.
   mended in the ECO stage by commit 41858d4) and the die-area goal (33,962
   um2 against at most 33,600), because the floorplan sizes the core from
   the larger netlist at 47% utilization. Keeping the frozen outline would
-  start at about 48% utilization. The layout must be built again once that
+  start at 47.7% utilization. The layout must be built again once that
   is settled (`runs/release.rst`, sections *Run history_load*, *Run
   owed_record_wide* and *Run owed_record*).
 - The flow reads input paths about 1 ps better than sign-off (+0.4 against
