@@ -116,7 +116,8 @@ This is one level, so there is no flat timing across a hierarchy to run.
   `tests/cases/`), with the latencies at the ports and both review rounds
   in the review table (DR-1 to DR-19).
 - RTL of every unit at full size (`rtl/`), one lane, frozen at commit 6002aa4
-  for release 1.3 and changed for the repairs above up to commit 30c7e88.
+  for release 1.3 and changed for the repairs above up to commit 30c7e88,
+  and on main since for the owed-line record (section *What is open*).
 - Self-checking testbench of twelve runs (`tb/`); coverage and mutants pass.
 - Constraints for the `func` and `shift` modes (`constraints/`).
 - Flow from synthesis to GDS (`Makefile`, `flow/`), from a clean checkout:
@@ -241,7 +242,15 @@ This is one level, so there is no flat timing across a hierarchy to run.
   the larger netlist at 47% utilization. Keeping the frozen outline would
   start at 47.7% utilization. The layout must be built again once that
   is settled (`runs/release.rst`, sections *Run history_load*, *Run
-  owed_record_wide* and *Run owed_record*).
+  owed_record_wide* and *Run owed_record*). In `owed_record` the `clk`
+  skew read 45.1 ps at TT and 46.0 ps at FF (the bar is at SS), and
+  sign-off's `clock_skew_ns`, which counts two lockup latches at their
+  falling-edge arrival, 50.4 ps.
+- The repaired block forgets the lines owed at a core reset when 1,024
+  cycles pass without an answer to one of them, so an L1 that answers them
+  more slowly could let an old line into a later fill (Interface, section
+  *L1 request and response*). The bench checks the rule with the L1 model's
+  responses held, not against a real L1.
 - The flow reads input paths about 1 ps better than sign-off (+0.4 against
   -0.9 ps in `owed_select`), and its routed repair in the ECO stage works
   only below 0 ps, so a routed layout with less setup margin than
@@ -304,13 +313,17 @@ Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
 exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
-The RTL is that of commit 30c7e88, laid out in run `late_select`. Figures
-of main come from that run: a clean checkout of commit 30c7e88 built to the
-ECO stage, signed off on commit 362b654, which only empties
-`signoff/pending`; the release commit e0e3a5d adds the records of that
-run and the documents, none of them an input of a stage or a view. On a
-checkout of e0e3a5d with that run's build, `make eco` reran no stage. CI
-passed on a clean clone of cbfa705, which names the release commit, in
-11 min 6 s with an empty home folder.
+The figures above come from run `late_select`, the layout of release 1.4:
+a clean checkout of commit 30c7e88 built to the ECO stage, signed off on
+commit 362b654, which only empties `signoff/pending`; the release commit
+e0e3a5d adds the records of that run and the documents, none of them an
+input of a stage or a view. Main's RTL has changed since (commits c8ab202
+and 9475966, the owed-line record), and so have the leaf step of the clock
+tree (commit ba91f70) and the ECO stage's slew swap (commit 41858d4), so
+`make eco` on main builds a new layout, whose last run (`owed_record`) is
+not signed off (section *What is open*). CI passed on a clean clone of
+669adb2 in 11 min 33 s with an empty home folder (bench 17 of 17, mutants
+27 of 30 and 18 of 20 in control); those bench, coverage and mutant
+figures are main's.
 `doc/release.rst` (section *Commits and runs*) lists the commit and the
 runs of every release.
