@@ -40,7 +40,7 @@ view, `make signoff SIGNOFF_ARGS=--record RUN=late_select` and, beside
 it on the same build, `signoff run --release` both end `SIGNOFF PASS`,
 with the sign-off limits compared, and `make signoff-checks` and `make
 check-views` pass on the same layout. Every target below is met, and
-`signoff/pending` is empty.
+`signoff/pending` was empty at that sign-off.
 `doc/release.rst` gives every release, its commit, its runs and its known
 limits.
 
@@ -240,8 +240,8 @@ This is one level, so there is no flat timing across a hierarchy to run.
   mended in the ECO stage by commit 41858d4) and the die-area goal (33,962
   um2 against at most 33,600), because the floorplan sizes the core from
   the larger netlist at 47% utilization. Keeping the frozen outline would
-  start at 47.7% utilization. The layout must be built again once that
-  is settled (`runs/release.rst`, sections *Run history_load*, *Run
+  start at 47.7% utilization. The die area stands in `signoff/pending`.
+  The layout must be built again once that is settled (`runs/release.rst`, sections *Run history_load*, *Run
   owed_record_wide* and *Run owed_record*). In `owed_record` the `clk`
   skew read 45.1 ps at TT and 46.0 ps at FF (the bar is at SS), and
   sign-off's `clock_skew_ns`, which counts two lockup latches at their
