@@ -60,6 +60,9 @@ export SDC_SHIFT := constraints/shift.sdc
 export UTILIZATION   := 0.47
 export REGION_UTILIZATION := 0.70
 export ASPECT        := 1.4
+# Core of the frozen outline, 215.352 x 154.440 um with the margins. The
+# netlist of the freeze started at 46.8% in it.
+export CORE_SIZE     := 213.192 152.28
 export PASS_BAND     := 40.0
 # The global placer counts about 270 um2 of each rank fence as unusable
 # (250 dummy cells in a fence that holds no blockage or fixed cell), so

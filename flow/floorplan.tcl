@@ -49,6 +49,17 @@ set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
 set height [expr {max(sqrt($core_area / $::env(ASPECT)), $min_height)}]
 set height [expr {ceil($height / (2 * $row)) * 2 * $row}]
 set width [expr {ceil($::env(ASPECT) * $height / $site) * $site}]
+
+# Keep the frozen outline once it is set, and stop if the netlist no longer
+# starts within half a point of the target in it
+if {$::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) width height
+  set start [expr {($cell_area + $macro_area) / ($width * $height)}]
+  if {abs($start - $::env(UTILIZATION)) > 0.005} {
+    error [format "floorplan: %.1f%% in the frozen core, target %.1f%%" \
+      [expr {100 * $start}] [expr {100 * $::env(UTILIZATION)}]]
+  }
+}
 set margin 1.08
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

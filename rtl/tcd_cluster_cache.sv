@@ -74,6 +74,7 @@ module tcd_cluster_cache
   logic [CLUSTER_WIDTH-1:0]            take_cluster;
   logic                                req_ready_q;
   logic                                accept;
+  logic                                old_owed;
 
   logic [SLOTS-1:0][CLUSTER_WIDTH-1:0] tags;
   logic [SLOTS-1:0][4:0]               fill_pointer;
@@ -105,9 +106,11 @@ module tcd_cluster_cache
   logic [LANES-1:0]                    line_due;
 
   // Register the request. The tags are compared in the next cycle and the
-  // slot is taken in the cycle after.
-  assign accept = req_valid && req_ready_q;
-  assign req_ready = req_ready_q && rst_n;
+  // slot is taken in the cycle after. No request is accepted while lines
+  // from before a core reset are owed, because the fill engine finds their
+  // addresses in the slot tags and the miss list.
+  assign accept = req_valid && req_ready_q && !old_owed;
+  assign req_ready = req_ready_q && rst_n && !old_owed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,7 +236,8 @@ module tcd_cluster_cache
     .fill_line     (fill_line),
     .fill_error    (fill_error),
     .l1_error      (l1_error),
-    .l1_dropped    (l1_dropped)
+    .l1_dropped    (l1_dropped),
+    .old_owed      (old_owed)
   );
 
   // Macro port

@@ -38,7 +38,8 @@ module tcd_fill_engine
 
   // events
   output logic                                l1_error,
-  output logic                                l1_dropped
+  output logic                                l1_dropped,
+  output logic                                old_owed
 );
 
   localparam int INDEX_BITS = SLOT_BITS + 1;
@@ -127,19 +128,6 @@ module tcd_fill_engine
   always_ff @(posedge clk) begin
     if (request_load && request_ahead) begin
       request_cluster_q <= tags[request_ahead_slot_q];
-    end
-  end
-
-  // Keep the cluster of each miss by its list index as well, so that the
-  // addresses of the lines owed at a core reset outlast the slot tags. The
-  // entry is written from the request register, at the edge of the miss's
-  // first line request at the latest, so that the late l1_req_ready drives
-  // no enable of these registers.
-  logic [SLOTS-1:0][CLUSTER_WIDTH-1:0] request_history_q;
-
-  always_ff @(posedge clk) begin
-    if (request_valid_q) begin
-      request_history_q[request_index_q[SLOT_BITS-1:0]] <= request_cluster_q;
     end
   end
 
@@ -318,9 +306,10 @@ module tcd_fill_engine
   // Lines owed from before the last core reset, as positions {list index,
   // line} from old_head_q up to old_tail_q. The first edge of a core reset
   // takes the positions of the lines owed then, unless older ones are still
-  // owed, and no miss is loaded while any are, so the list entries that name
-  // them stay in place. The L1 answers in request order, so a beat answers
-  // the oldest line only if it carries that line's address.
+  // owed. The cache accepts no request while any are, so the list entries
+  // and the slot tags that name them stay in place. The L1 answers in
+  // request order, so a beat answers the oldest line only if it carries that
+  // line's address.
   logic [POSITION_BITS-1:0] expect_position;
   logic [POSITION_BITS-1:0] request_position;
   logic [POSITION_BITS-1:0] old_head_q;
@@ -335,7 +324,8 @@ module tcd_fill_engine
   assign request_position = {request_index_q, request_line_q};
   assign old_head_next = old_head_q + POSITION_BITS'(1);
   assign old_answer = old_owed_q && skid_addr_q[skid_read_q]
-                      == {request_history_q[old_head_q[SLOT_BITS+3:4]], old_head_q[3:0]};
+                      == {tags[miss_list_q[old_head_q[SLOT_BITS+3:4]]], old_head_q[3:0]};
+  assign old_owed = old_owed_q;
   assign old_pop = old_answer && skid_pop;
   assign skid_drain = !rst_n && reset_edges_q[0] && !reset_edges_q[2];
   assign skid_clear = !rst_n && reset_edges_q[2];
@@ -413,6 +403,7 @@ module tcd_fill_engine
       assert (!response_accept || skid_valid_q != '1);
       assert (!write_grant || write_request);
       assert (!old_owed_q || (outstanding_q == '0 && !request_valid_q));
+      assert (!old_owed_q || !miss_valid);
       assert (outstanding_q <= 9'd256);
     end
   end

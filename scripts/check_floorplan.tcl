@@ -48,6 +48,12 @@ set start [expr {$used / $core_area}]
 result utilization [expr {abs($start - $::env(UTILIZATION)) <= 0.005}] \
   [format "%.1f%% at the floorplan, target %.1f%%" [expr {100 * $start}] [expr {100 * $::env(UTILIZATION)}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) frozen_width frozen_height
+  result frozen_outline [expr {[$core dx] == round($frozen_width * $dbu) && [$core dy] == round($frozen_height * $dbu)}] \
+    [format "core %.3f x %.3f um, frozen %.3f x %.3f um" [expr {[$core dx] / double($dbu)}] \
+      [expr {[$core dy] / double($dbu)}] $frozen_width $frozen_height]
+}
 result outline [expr {abs($aspect - $::env(ASPECT)) <= 0.01}] \
   [format "core %.2f x %.2f um, aspect %.3f, target %.2f" [expr {[$core dx] / double($dbu)}] \
     [expr {[$core dy] / double($dbu)}] $aspect $::env(ASPECT)]
