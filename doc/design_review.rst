@@ -92,10 +92,11 @@ named by their ``+test`` argument.
        expects.
      - High
      - The fill engine keeps the addresses of the lines that the L1 owes
-       through a core reset, drops their answers after it, counting them in
-       ``L1_DROPPED``, and requests no line until they are answered. Other
-       responses that are not the expected line are dropped in the same way
-       and leave the record as it is.
+       through a core reset, drops their answers after it, counting them
+       in ``L1_DROPPED``, and accepts no request and requests no line
+       until they are answered. Other responses that are not the
+       expected line are dropped in the same way and leave the record as
+       it is.
      - ``+test=core_reset`` (core reset in mid-fill with the L1 model still
        returning old lines, then a miss to another cluster, ten clusters
        changed and requested again across a core reset, with and without an

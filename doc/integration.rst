@@ -177,13 +177,13 @@ two resets is free: a core reset does not touch the AXI slave or ``CONTROL``,
 and an AXI reset does not disturb the core. *Interface*, section *Resets*,
 gives what the ports do during and after each reset.
 
-L1 lines in flight across a core reset are answered after it and dropped,
-and the block makes no line request until then. The L1 must answer them
-with no gap of 1,024 ``clk`` cycles. Reset the L1 with the block whenever
-both resets are asserted together, because that clears the block's record of
-the lines it is owed. After a power-up with the two resets apart, the first
-line request can wait up to 1,024 cycles (*Interface*, section *L1 request
-and response*).
+L1 lines in flight across a core reset are answered after it and dropped, and
+until then the block holds ``req_ready`` at 0 and makes no line request. The
+L1 must answer them with no gap of 1,024 ``clk`` cycles. Reset the L1 with the
+block whenever both resets are asserted together, because that clears the
+block's record of the lines it is owed. After a power-up with the two resets
+apart, ``req_ready`` can stay 0 for up to 1,024 cycles after the core reset
+(*Interface*, section *L1 request and response*).
 
 Port budgets
 ------------

@@ -47,8 +47,9 @@ Port                Dir    Width   Description
 
 Every accepted request produces at least one beat on one tester port, and its
 last beat has ``tstN_last`` set. ``req_ready`` is 0 while the queue holds 8
-requests, while no slot is free to be a victim, and while the core is in
-reset. It is driven from registers and does not depend on the request
+requests, while no slot is free to be a victim, while the core is in reset,
+and after a core reset while the L1 still owes lines from before it (section
+*L1 request and response*). It is driven from registers and does not depend on the request
 offered. Because up to three accepted requests may still be in lookup,
 ``req_ready`` falls while fewer slots are free than those lookups could need.
 With one lane, as built, neither slot condition arises at the ports: the queue holds
@@ -76,31 +77,36 @@ The block requests the 16 lines of each miss in order, line 0 first, and
 requests for several misses follow in the order of the misses. The L1 must
 return lines in request order, at most one per cycle.
 
-The block keeps the address of every line request that the L1 has accepted
-and not yet answered. Because the L1 answers in request order, a response
-answers the oldest of these requests when its ``l1_rsp_addr`` is that line's
-address, and otherwise it answers none. The block requests lines for at most
-16 misses ahead, so the L1 owes it at most 256 lines. A response is written
-into a fill only if it answers the oldest request made since the last core
-reset, which is the line that the block expects next. Any other response is
-accepted, dropped and counted in ``L1_DROPPED``, and one that answers no
-request leaves the record as it is.
+The block keeps the address of every line request that the L1 has accepted and
+not yet answered, in its miss list and slot tags. Because the L1 answers in
+request order, a response answers the oldest of these requests when its
+``l1_rsp_addr`` is that line's address, and otherwise it answers none. The
+block requests lines for at most 16 misses ahead, so the L1 owes it at most
+256 lines. A response is written into a fill only if it answers the oldest
+request made since the last core reset, which is the line that the block
+expects next. Any other response is accepted, dropped and counted in
+``L1_DROPPED``, and one that answers no request leaves the record as it is.
 
-A core reset keeps the record. The lines that the L1 owes at the reset's
-first edge (edge k in section *Resets*) become old lines. Their answers are
+A core reset keeps the record. The lines that the L1 owes at the reset's first
+edge (edge k in section *Resets*) become old lines. Their answers are
 accepted, dropped and counted in ``L1_DROPPED``, whatever their
-``l1_rsp_error``, and the block makes no line request until the L1 has
-answered every old line. So lines that were in flight across a core reset
-never land in a later fill. If 1,024 ``clk`` cycles pass after the reset, or
-after the last answer to an old line, without another answer, the block
-forgets the old lines that remain and requests lines again. The L1 must
-therefore answer the lines that it owes at a core reset with no gap of 1,024
-cycles. A core reset together with an AXI reset, where ``rst_n`` is sampled
-low at one of the two ``clk`` edges after an ``aclk`` edge that samples
-``s_axi_aresetn`` low, clears the record at once, as at power-up: the L1 must
-then owe the block no line, so reset it with them. After a power-up with the
-two resets apart, the record can name lines that the L1 never owed, and the
-first line request can wait up to 1,024 cycles.
+``l1_rsp_error``. Until the L1 has answered every old line, ``req_ready``
+stays 0 and the block makes no line request, so the tags and list entries that
+give the old lines' addresses stay in place. So lines that were in flight
+across a core reset never land in a later fill. ``req_ready`` is 1 from just
+after the ``clk`` edge that follows the one accepting the answer to the last
+old line, or from just after edge m, at which ``rst_n`` is first sampled high
+again (section *Resets*), if that answer came earlier. If 1,024 ``clk`` cycles
+pass after the reset, or after the last answer to an old line, without another
+answer, the block forgets the old lines that remain and accepts requests
+again. The L1 must therefore answer the lines that it owes at a core reset
+with no gap of 1,024 cycles. A core reset together with an AXI reset, where
+``rst_n`` is sampled low at one of the two ``clk`` edges after an ``aclk``
+edge that samples ``s_axi_aresetn`` low, clears the record at once, as at
+power-up: the L1 must then owe the block no line, so reset it with them. After
+a power-up with the two resets apart, the record can name lines that the L1
+never owed, and ``req_ready`` can stay 0 for up to 1,024 cycles after the core
+reset.
 
 Passing bus
 -----------
@@ -342,10 +348,11 @@ every edge from k+1 and the gated logic at every edge from k+2, while the
 reset lasts. A transfer that
 completes at edge k itself is discarded with the rest. When ``rst_n`` is
 sampled high again at edge m, the ports are live from just after edge m, so a
-request offered in the first cycle after the reset is accepted at edge m+1.
-A core reset clears the lanes, the request queue, the slots and their tags,
-and every counter, and keeps the record of lines that the L1 owes (section *L1
-request and response*). It cancels every queued and dispatched request without a
+request offered in the first cycle after the reset is accepted at edge m+1,
+unless the L1 still owes lines from before the reset (section *L1 request
+and response*). A core reset clears the lanes, the request queue, the slots
+and every counter. It keeps the record of lines that the L1 owes, with the
+tags and miss list entries that give their addresses. It cancels every queued and dispatched request without a
 beat. It does not touch the passing bus, the AXI slave or ``CONTROL``.
 
 ``s_axi_aresetn`` is taken directly by the AXI slave's handshake registers.

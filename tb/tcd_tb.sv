@@ -15,7 +15,9 @@ module tcd_tb;
   localparam int L1_OWED_LIMIT = 256;
   localparam int OLD_LINE_TIMEOUT = 1024;
 
-  // Cycles allowed past the old-line timeout for a waiting miss to reach the L1 port
+  // Cycles allowed past the old-line timeout for req_ready to rise, and for
+  // a miss offered meanwhile to reach the L1 port
+  localparam int READY_SLACK = 4;
   localparam int TIMEOUT_SLACK = 16;
 
   // The L1 model must hold more lines than the block can be owed
@@ -562,6 +564,14 @@ module tcd_tb;
   int          l1_error_events = 0;
   logic [24:0] errored_ids [$];
 
+  // req_ready after the last core reset. The block's record of owed lines is
+  // unknown from power-up until both resets together or until req_ready has
+  // risen after a core reset.
+  longint      release_edge = -1;
+  bit          record_known = 1'b0;
+  bit          ready_pending = 1'b0;
+  longint      ready_rise = -1;
+
   // L1 error taint per cluster
   logic [24:0] taint_id [0:MAX_TAINT-1];
   int          taint_quiet [0:MAX_TAINT-1];
@@ -1072,8 +1082,12 @@ module tcd_tb;
       // ports quiet in reset, live right after it
       if (!rst_before && req_ready)
         fail("req_ready is 1 in the cycle after an edge with rst_n low");
-      if (!rst_before2 && rst_before && !(req_ready && l1_rsp_ready))
-        fail($sformatf("req_ready %0d and l1_rsp_ready %0d in the first cycle after the reset", req_ready, l1_rsp_ready));
+      if (!rst_before2 && rst_before && !l1_rsp_ready)
+        fail("l1_rsp_ready is 0 in the first cycle after the reset");
+      if (rst_n && !rst_before) begin
+        release_edge = cycle;
+        ready_pending = 1'b1;
+      end
 
       if (req_valid && req_ready && !req_garbage) begin
         if (rst_n)
@@ -1158,6 +1172,72 @@ module tcd_tb;
 
     rst_before2 = rst_before;
     rst_before = rst_n;
+  end
+
+  // req_ready after a core reset
+
+  function automatic string old_lines_text();
+    string lines;
+    if (!record_known)
+      return "the record from a random start";
+    if (l1.old_at_reset == 0)
+      return "no old lines at the core reset";
+    lines = $sformatf("%0d old line%s at the core reset", l1.old_at_reset, l1.old_at_reset == 1 ? "" : "s");
+    if (l1.old_answer_cycle < release_edge)
+      return {lines, ", none answered since edge m"};
+    return {lines, $sformatf(", the last answer at edge m+%0d", l1.old_answer_cycle - release_edge)};
+  endfunction
+
+  task automatic ready_seen();
+    if (cycle > release_edge)
+      say($sformatf("req_ready 1 from edge m+%0d, %s", cycle - release_edge, old_lines_text()));
+    ready_pending = 1'b0;
+    ready_rise = cycle;
+    record_known = 1'b1;
+  endtask
+
+  // Check each cycle at the falling edge, after the L1 model has counted the
+  // answers of the last rising edge
+  always @(negedge clk) begin
+    if (core_checking && ready_pending && rst_before && rst_n) begin
+      longint restart;
+      longint ready_edge;
+      restart = (l1.old_answer_cycle > release_edge) ? l1.old_answer_cycle : release_edge;
+
+      if (!record_known) begin
+        if (req_ready)
+          ready_seen();
+        else if (cycle >= restart + OLD_LINE_TIMEOUT + READY_SLACK)
+          fail($sformatf("req_ready still 0 at edge m+%0d with %s, past the old-line timeout",
+                         cycle - release_edge, old_lines_text()));
+      end
+
+      else if (l1.old_left > 0) begin
+        if (cycle < restart + OLD_LINE_TIMEOUT) begin
+          if (req_ready || l1_req_valid)
+            fail($sformatf("req_ready %0d and l1_req_valid %0d at edge m+%0d with %0d of %0d old lines owed",
+                           req_ready, l1_req_valid, cycle - release_edge, l1.old_left, l1.old_at_reset));
+        end
+        else if (req_ready) begin
+          say($sformatf("old-line timeout with %0d of %0d old lines owed", l1.old_left, l1.old_at_reset));
+          l1.forget_old();
+          ready_seen();
+        end
+        else if (cycle >= restart + OLD_LINE_TIMEOUT + READY_SLACK)
+          fail($sformatf("req_ready still 0 at edge m+%0d, %0d cycles after the last old answer or the reset, with %0d old lines owed",
+                         cycle - release_edge, cycle - restart, l1.old_left));
+      end
+
+      // Every old line answered. The cycle after the last answer may show either value.
+      else begin
+        ready_edge = (l1.old_answer_cycle + 1 > release_edge) ? l1.old_answer_cycle + 1 : release_edge;
+        if (cycle >= ready_edge) begin
+          if (!req_ready)
+            fail($sformatf("req_ready 0 at edge m+%0d, %s", cycle - release_edge, old_lines_text()));
+          ready_seen();
+        end
+      end
+    end
   end
 
   // Sequencing tasks
@@ -1320,6 +1400,7 @@ module tcd_tb;
     req_valid = 1'b0;
     axi.idle();
     l1_reset();
+    record_known = 1'b1;
     @(posedge clk);
     #(delta_ns);
     core_checking = 1'b1;
@@ -1403,18 +1484,28 @@ module tcd_tb;
     end
   endtask
 
-  // The request offered in the first cycle after a core reset must be taken at the next edge
+  // The request offered in the first cycle after a core reset must be taken
+  // at the edge after req_ready rises, which is the next edge unless the L1
+  // owes lines from before the reset
   task automatic first_request(input int image, input string what);
+    longint offered;
+    bit held;
     drop_unsent();
-    if (req_valid && !req_taken) begin
-      longint offered;
-      offered = cycle;
+    offered = cycle;
+    held = req_valid && !req_taken;
+    if (!held)
+      send(fresh_id(image));
+    step(1);
+    while (ready_pending)
       step(1);
-      if (last_accept_cycle != offered + 1)
-        fail($sformatf("%s: request held across the reset not accepted at the first edge after it", what));
-    end
-    else
-      request_now(fresh_id(image), what);
+    while (cycle <= ready_rise)
+      step(1);
+    if (last_accept_cycle != (ready_rise > offered ? ready_rise : offered) + 1)
+      fail($sformatf("%s: request %s not accepted at edge m+%0d, after req_ready rose", what,
+                     held ? "held across the reset" : $sformatf("offered after edge m+%0d", offered - release_edge),
+                     (ready_rise > offered ? ready_rise : offered) + 1 - release_edge));
+    if (!held && req_id[req_count-1] != last_sent)
+      fail($sformatf("%s: the request accepted is for cluster %0d, not the one offered", what, req_id[req_count-1]));
   endtask
 
   // Keep the send queue short and pick IDs that are not open, unless they repeat the last one
@@ -3029,14 +3120,13 @@ module tcd_tb;
     while (cycle < handshake + 2)
       step(1);
     send(id);
-    wait_accepted();
+    first_answer = l1.fifo_due[l1.head] + 1;
+
+    // Expect the request taken and its line requests only once every old line is answered
+    old_lines_first("stale fill", last_answer, first_request_edge);
     r = req_count - 1;
     if (req_image[r] != new_image)
       fail($sformatf("the request after the reset expects image %0d, not the new %0d", req_image[r], new_image));
-    first_answer = l1.fifo_due[l1.head] + 1;
-
-    // Expect the new fill's requests only once every old line is answered
-    old_lines_first("stale fill", last_answer, first_request_edge);
     say($sformatf("new request at a+%0d, old lines answered from a+%0d to a+%0d, first new line request at a+%0d",
                   req_cycle[r] - accepted, first_answer - accepted, last_answer - accepted, first_request_edge - accepted));
 
@@ -3120,7 +3210,7 @@ module tcd_tb;
       fail($sformatf("l1_req_valid held at 0 with %0d lines owed for %0d accepted misses, expected %0d lines",
                      owed, misses, want));
 
-    // Reset the core with every line held, and miss again at once
+    // Reset the core with every line held, and offer misses again at once
     core_reset(16);
     old_lines = stale_at_release;
     if (old_lines != owed)
@@ -3192,7 +3282,7 @@ module tcd_tb;
     if (old_lines != 64)
       fail($sformatf("%0d lines from before the core reset, expected 64", old_lines));
 
-    // Miss again and wait for the block to forget the old lines
+    // Offer misses again and wait for the block to forget the old lines
     for (int i = 0; i < 2; i++)
       send(fresh_id(pick_image(random_below(2))));
     count_before = l1_request_count;
@@ -3223,8 +3313,8 @@ module tcd_tb;
   endtask
 
   // Two misses, one response that answers no request, and a core reset while
-  // 17 lines are owed. The second cluster then changes in memory and misses
-  // again while the old lines come back.
+  // 17 lines are owed. The second cluster then changes in memory and is
+  // offered again while the old lines come back.
   task automatic stray_fill(input int index, input bit after_reset);
     logic [24:0] first;
     logic [24:0] second;
@@ -3292,15 +3382,15 @@ module tcd_tb;
     while (cycle < handshake + 2)
       step(1);
     send(second);
-    wait_accepted();
-    r = req_count - 1;
     if (after_reset) begin
       l1.send_stray(stray);
-      while (stray_edge <= req_cycle[r])
+      while (stray_edge <= handshake)
         step(1);
       if (stale_left != 17)
         fail($sformatf("the unrequested response came after %0d old lines were answered", 17 - stale_left));
     end
+    wait_accepted();
+    r = req_count - 1;
     say($sformatf("requests at a and a+%0d, stray response at a+%0d, core reset to m = a+%0d, request again at a+%0d",
                   req_cycle[req_count-2] - accepted, stray_edge - accepted, reset_end_cycle - accepted,
                   req_cycle[r] - accepted));
@@ -3317,10 +3407,10 @@ module tcd_tb;
     check_counters($sformatf("unrequested response %0d", index));
   endtask
 
-  // Responses for line 0 of a waiting miss that answer no request: after a
-  // core reset with old lines owed, or with the miss's first line request
-  // held at the L1 port. They carry line 0 of another cluster, so a fill
-  // that took one would decode wrongly.
+  // Responses for line 0 of a waiting request that answer no request: while
+  // the request is offered behind old lines owed after a core reset, or while
+  // its miss's first line request is held at the L1 port. They carry line 0
+  // of another cluster, so a fill that took one would decode wrongly.
   task automatic stray_line_zero(input bit with_old_lines);
     logic [24:0] id;
     int pick;
@@ -3332,6 +3422,7 @@ module tcd_tb;
     int r;
     int strays_before;
     string wait_reason;
+    string origin;
     longint accepted;
     longint first_stray;
     longint last_answer;
@@ -3365,20 +3456,29 @@ module tcd_tb;
     if (old_lines != (with_old_lines ? 16 : 0))
       fail($sformatf("%0d L1 lines owed at the end of the core reset, expected %0d", old_lines,
                      with_old_lines ? 16 : 0));
-    wait_reason = "behind 16 old lines";
+    wait_reason = "is offered while 16 old lines are owed";
     if (!with_old_lines) begin
       l1.req_ready_percent = 0;
-      wait_reason = "with l1_req_ready at 0";
+      wait_reason = "waits for line 0 with l1_req_ready at 0";
     end
 
-    // Miss, and send line 0 of that cluster once its fill expects the line,
-    // before the line is requested. Send it on two successive edges, so that
-    // the check does not rest on the cycle in which the line arrives.
+    // Offer the request, and send line 0 of that cluster before the line is
+    // requested: 16 cycles after edge m while the request waits for
+    // req_ready, or 16 cycles after the miss. Send it on two successive
+    // edges, so that the check does not rest on the cycle in which the line
+    // arrives.
     count_before = l1_request_count;
     send(id);
-    wait_accepted();
-    r = req_count - 1;
-    accepted = req_cycle[r];
+    if (with_old_lines) begin
+      origin = "m";
+      accepted = reset_end_cycle;
+    end
+    else begin
+      wait_accepted();
+      r = req_count - 1;
+      origin = "a";
+      accepted = req_cycle[r];
+    end
     while (cycle < accepted + 16)
       step(1);
     strays_before = stray_responses;
@@ -3394,19 +3494,21 @@ module tcd_tb;
         fail($sformatf("the L1 model sent %0d of the 2 unrequested responses", stray_responses - strays_before));
     end
     if (stray_edge != first_stray + 1)
-      fail($sformatf("the unrequested responses were taken at edges a+%0d and a+%0d, not on successive edges",
-                     first_stray - accepted, stray_edge - accepted));
+      fail($sformatf("the unrequested responses were taken at edges %s+%0d and %s+%0d, not on successive edges",
+                     origin, first_stray - accepted, origin, stray_edge - accepted));
     if (l1_request_count != count_before || stale_left != old_lines)
       fail($sformatf("%0d line requests and %0d old-line answers before the unrequested responses, expected none",
                      l1_request_count - count_before, old_lines - stale_left));
-    say($sformatf("cluster %0d (image %0d) waits for line 0 %s; unrequested line 0 with the data of image %0d at a+%0d and a+%0d",
-                  id, image, wait_reason, other, first_stray - accepted, stray_edge - accepted));
+    say($sformatf("cluster %0d (image %0d) %s; unrequested line 0 with the data of image %0d at %s+%0d and %s+%0d",
+                  id, image, wait_reason, other, origin, first_stray - accepted, origin, stray_edge - accepted));
 
     // Release the L1 and expect the cluster's own triangles
     l1.rsp_stall_percent = 0;
     l1.req_ready_percent = 100;
-    if (with_old_lines)
+    if (with_old_lines) begin
       old_lines_first("unrequested line 0 behind old lines", last_answer, first_request_edge);
+      r = req_count - 1;
+    end
     wait_until_idle("after the unrequested line 0");
     if (req_state[r] != DONE)
       fail($sformatf("the request for cluster %0d did not end", id));

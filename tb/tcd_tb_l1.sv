@@ -59,6 +59,8 @@ module tcd_tb_l1 #(
   logic         fifo_error [0:DEPTH-1];
   int           fifo_image [0:DEPTH-1];
   longint       fifo_due [0:DEPTH-1];
+  bit           fifo_request [0:DEPTH-1];
+  bit           fifo_old [0:DEPTH-1];
   int           head = 0;
   int           tail = 0;
   int           count = 0;
@@ -70,6 +72,12 @@ module tcd_tb_l1 #(
   logic         reset_before = 1'b1;
   logic         request_pending = 1'b0;
   logic [28:0]  request_addr = '0;
+
+  // Lines owed at the first edge of the last core reset, and the edge of the
+  // last answer to one of them
+  int           old_left = 0;
+  int           old_at_reset = 0;
+  longint       old_answer_cycle = -1;
 
   initial begin
     l1_req_ready = 1'b0;
@@ -124,6 +132,9 @@ module tcd_tb_l1 #(
     presenting = 1'b0;
     taken = 1'b0;
     force_active = 1'b0;
+    old_left = 0;
+    old_at_reset = 0;
+    old_answer_cycle = -1;
     unexpected_left = 0;
     stray_waiting = 1'b0;
     stray_copies = 0;
@@ -140,6 +151,19 @@ module tcd_tb_l1 #(
     stray_waiting = 1'b1;
   endtask
 
+  // Take the old lines as answering no request, once the block has forgotten them
+  task automatic forget_old();
+    for (int i = 0; i < count; i++) begin
+      int e;
+      e = (head + i) % DEPTH;
+      if (fifo_old[e]) begin
+        fifo_old[e] = 1'b0;
+        fifo_request[e] = 1'b0;
+      end
+    end
+    old_left = 0;
+  endtask
+
   // Whether l1_rsp_valid will be 1 at the next edge, when no stall is drawn
   function automatic bit next_valid();
     return (presenting && !taken) || stray_waiting || (count > 0 && fifo_due[head] <= cycle);
@@ -147,7 +171,9 @@ module tcd_tb_l1 #(
 
   // Take requests and retire responses at the edge
   always @(posedge clk) begin
+    bit reset_start;
     cycle++;
+    reset_start = !rst_n && !reset_before;
     if (check_enable) begin
       if (reset_before && (l1_req_valid || l1_rsp_ready))
         fail("l1_req_valid or l1_rsp_ready is 1 in the cycle after an edge with rst_n low");
@@ -163,6 +189,10 @@ module tcd_tb_l1 #(
       if (presenting && l1_rsp_ready) begin
         taken = 1'b1;
         if (!stray_presenting) begin
+          if (fifo_old[head]) begin
+            old_left--;
+            old_answer_cycle = cycle;
+          end
           head = (head + 1) % DEPTH;
           count--;
         end
@@ -193,6 +223,8 @@ module tcd_tb_l1 #(
         fifo_error[tail] = inject;
         fifo_image[tail] = image_index;
         fifo_due[tail] = due;
+        fifo_request[tail] = 1'b1;
+        fifo_old[tail] = 1'b0;
         tail = (tail + 1) % DEPTH;
         count++;
       end
@@ -205,10 +237,27 @@ module tcd_tb_l1 #(
         fifo_error[tail] = 1'b0;
         fifo_image[tail] = 0;
         fifo_due[tail] = last_due;
+        fifo_request[tail] = 1'b0;
+        fifo_old[tail] = 1'b0;
         tail = (tail + 1) % DEPTH;
         count++;
         unexpected_line++;
         unexpected_left--;
+      end
+
+      // Mark every request still owed at the reset's first edge as old. A
+      // response or request taken at that edge has been counted above.
+      if (reset_start) begin
+        old_left = 0;
+        old_answer_cycle = -1;
+        for (int i = 0; i < count; i++) begin
+          int e;
+          e = (head + i) % DEPTH;
+          fifo_old[e] = fifo_request[e];
+          if (fifo_request[e])
+            old_left++;
+        end
+        old_at_reset = old_left;
       end
     end
   end
