@@ -117,6 +117,10 @@ checks-selftest:
 	@# floorplan: a missing database
 	@$(call expect_fail,$(MAKE) --no-print-directory check-floorplan-final FINAL_DB=$(SELFTEST)/missing.odb,floorplan_missing,is missing\|No rule to make target)
 
+	@# floorplan: a frozen core with its width and height swapped
+	@$(call expect_fail,$(MAKE) --no-print-directory check-floorplan-final \
+	  CORE_SIZE="$(word 2,$(CORE_SIZE)) $(word 1,$(CORE_SIZE))",floorplan_frozen,frozen_outline *FAIL)
+
 	@# insertion: the placed database, which has no clock tree
 	@$(call expect_fail,$(MAKE) --no-print-directory check-clock-insertion FINAL_DB=$(SELFTEST_DB) FINAL_SPEF= \
 	  CHECKS_OUT=$(SELFTEST),clock_insertion_no_tree,mean insertion is)
