@@ -1403,6 +1403,10 @@ module tcd_tb;
     record_known = 1'b1;
     @(posedge clk);
     #(delta_ns);
+
+    // Reset the L1 with the block, as the integration notes ask. A request
+    // that a random start offers is taken at the first edge and is not owed.
+    l1_reset();
     core_checking = 1'b1;
     @(posedge aclk);
     #(delta_ns);
