@@ -10,7 +10,7 @@ traversal unit's node-return bus crosses the block from west to east in two
 cycles.
 
 Unless a figure names another run, the figures below come from run
-``late_select``, the sign-off of release 1.4 (*Release notes*). Release 1.4
+``owed_tags``, the sign-off of release 1.5 (*Release notes*). Release 1.5
 keeps the outline, pins, macro placement and power grid of the earlier
 releases, and its cells are placed, clocked and routed anew, so its clock
 insertion delays, models and power differ from theirs.
@@ -36,7 +36,7 @@ Views
 layout, and ``make signoff`` builds and checks them after the sign-off run.
 ``make views`` also writes ``manifest.csv`` beside them, with each file's
 size and SHA-256 checksum and the commit and run that made it;
-``runs/release_manifest.csv`` is that list for release 1.4.
+``runs/release_manifest.csv`` is that list for release 1.5.
 
 ============================= ============== ==============================================================
 File                          Format         Contents
@@ -68,22 +68,22 @@ delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 side of every interface and the constraints' port budgets, and compares the
 boundary slack with the flat block's at each corner.
 
-The comparison of run ``late_select``, worst boundary slack in ps, the
+The comparison of run ``owed_tags``, worst boundary slack in ps, the
 flat block first and the model after it, at SS:
 
 =================== ======== ================= =================
 Interface           Side     Setup             Hold
 =================== ======== ================= =================
-Request and L1      in       60.7 / 60.7       25.1 / 25.1
-Request and L1      out      56.8 / 55.5       131.7 / 132.9
-Passing bus         in       162.7 / 162.7     68.5 / 68.5
-Passing bus         out      180.3 / 178.5     122.5 / 123.8
-Tester              in       67.7 / 67.7       58.0 / 58.0
-Tester              out      90.7 / 89.2       73.8 / 75.0
-AXI4-Lite           in       429.5 / 429.5     24.6 / 24.6
-AXI4-Lite           out      730.4 / 728.8     81.4 / 82.6
-Scan ports          in       no setup path     11.5 / 11.5
-Scan ports          out      no setup path     74.2 / 75.5
+Request and L1      in       85.9 / 85.9       16.3 / 16.3
+Request and L1      out      46.1 / 44.7       139.6 / 140.9
+Passing bus         in       161.2 / 161.2     77.5 / 77.5
+Passing bus         out      177.7 / 175.8     135.4 / 136.7
+Tester              in       72.2 / 72.2       23.0 / 23.0
+Tester              out      99.9 / 98.2       79.5 / 80.7
+AXI4-Lite           in       326.9 / 326.9     16.1 / 16.1
+AXI4-Lite           out      800.1 / 798.3     86.4 / 87.6
+Scan ports          in       no setup path     5.3 / 5.3
+Scan ports          out      no setup path     73.6 / 74.9
 =================== ======== ================= =================
 
 At TT and FF, and in ``shift``, the model is within 2.0 ps of the flat
@@ -133,7 +133,7 @@ rising edges of the two clocks are aligned at the pins. Any skew that you add
 between the two pins comes out of the slack of the paths between the two
 clocks. Inside the block the ``aclk`` tree is delayed at its root so that its
 mean insertion is within 30 ps of the ``clk`` tree's at the slow corner: it
-runs 18.9 ps ahead of ``clk`` at SS, so that in ``shift``, where the scan clock
+runs 20.4 ps ahead of ``clk`` at SS, so that in ``shift``, where the scan clock
 reaches the ``aclk`` root later, the ``aclk`` registers stay inside the spread
 of the others. The constraints use 27 ps setup and 8 ps hold uncertainty on
 each clock.
@@ -141,11 +141,11 @@ each clock.
 The constraints drive each clock pin with a ``BUFx2_ASAP7_75t_R`` (146 ps
 transition at the ``clk`` pin at SS). ``make clock-drive`` times the layout
 again with stronger drivers on ``clk`` and ``aclk``, in one session at SS
-and FF (``runs/clock_drive.csv``, run ``late_select``): the worst setup at
-SS moves from +23.4 ps with ``BUFx2`` to +24.1 ps with ``BUFx4``,
-``BUFx12f`` and ``BUFx24``, and the worst hold inside the block at FF stays
-at +4.1 ps. This session reads setup 0.7 ps below sign-off's +24.1 ps with
-the constraints' own driver.
+and FF (``runs/clock_drive.csv``, run ``owed_tags``): the worst setup at
+SS stays at +20.5 ps with ``BUFx2``, ``BUFx4``, ``BUFx12f`` and ``BUFx24``,
+and the worst hold inside the block at FF reads +4.4 ps (+4.3 ps with
+``BUFx24``). With the constraints' own driver this session reads the same
+setup as sign-off.
 
 Your chip's clock tree must balance these insertion delays, from the pin to
 the registers' clock pins, measured on the routed, extracted block
@@ -154,9 +154,9 @@ the registers' clock pins, measured on the routed, extracted block
 =========== ============== =========================== =========================== ===========================
 Mode        Clock          SS mean (min to max)        TT mean (min to max)        FF mean (min to max)
 =========== ============== =========================== =========================== ===========================
-``func``    ``clk``        394.0 ps (374.1 to 414.2)   289.2 ps (272.4 to 308.8)   231.0 ps (214.2 to 253.4)
-``func``    ``aclk``       375.1 ps (374.4 to 375.6)   275.2 ps (274.5 to 275.8)   216.8 ps (216.1 to 217.4)
-``shift``   ``scan_clk``   428.5 ps (408.6 to 448.6)   316.0 ps (299.2 to 335.6)   254.7 ps (238.0 to 277.2)
+``func``    ``clk``        393.7 ps (374.0 to 410.4)   288.7 ps (270.9 to 304.2)   230.2 ps (212.7 to 248.5)
+``func``    ``aclk``       373.3 ps (371.9 to 375.2)   274.7 ps (273.3 to 276.6)   216.9 ps (215.5 to 218.8)
+``shift``   ``scan_clk``   439.7 ps (420.0 to 456.4)   324.4 ps (306.7 to 340.0)   261.6 ps (244.3 to 280.0)
 =========== ============== =========================== =========================== ===========================
 
 The ranges include the SRAM clock pins. The tree clocks each SRAM a little
@@ -164,8 +164,8 @@ before the registers that send to it, inside the registers' spread
 (*Hendaye-TCD specification*, section *Clocks and modes*), and the spread
 of each clock at each corner is within 5% of the ``clk`` period (45.5 ps).
 The port budgets count from the mean clock arrival, which sign-off reads as
-394.1 ps (``clk``) and 375.1 ps (``aclk``) at SS, 289.2 and 275.2 ps at TT,
-and 231.0 and 216.8 ps at FF.
+393.7 ps (``clk``) and 373.3 ps (``aclk``) at SS, 288.7 and 274.7 ps at TT,
+and 230.2 and 216.9 ps at FF.
 
 Resets
 ------
@@ -215,13 +215,15 @@ The block's constraints drive each input with a ``BUFx2_ASAP7_75t_R`` and load
 each output with 5 fF, and the input hold checks are met with that driver's
 delay. In the wrapper of ``make check-views``, where one of the kit's flops
 (``DFFHQNx1``, clocked through one ``BUFx2`` from the clock pin) drives each
-input with no other logic, the inputs hold at the worst corner by 11.7 ps
-(request and L1, FF), 23.9 ps (passing bus, FF), 31.7 ps (tester, FF) and
-6.3 ps (AXI4-Lite, FF) in ``func``, and by 1.9 ps (scan inputs, SS),
-6.7 ps (request and L1, FF) and 7.4 ps (AXI4-Lite, SS) in ``shift`` (run
-``late_select``). Drive each
-input from a register whose clock-to-output covers this, which any of the
-kit's flops does, or time the path with the early model.
+input with no other logic, the inputs hold at the worst corner by 8.5 ps
+(request and L1, FF), 28.9 ps (passing bus, FF), 16.4 ps (tester, FF) and
+0.3 ps (AXI4-Lite, FF) in ``func``, and by 2.6 ps (request and L1, FF) and
+4.6 ps (AXI4-Lite, SS) in ``shift``, but the scan inputs miss hold there by
+4.6 ps at SS (run ``owed_tags``; the flat block and the model agree). Such
+a flop, clocked ahead of the block's tree, is therefore not enough to drive
+``scan_in``. Clock the registers that drive the scan inputs from your tree
+at the block's insertion delay, or add at least 5 ps of delay on those
+paths, and time every input with the early model.
 
 Tester ports
 ------------
@@ -259,7 +261,7 @@ Port             Width  Use
 ``scan_out``     32     One output per chain
 ================ ====== ==========================================================
 
-The block has 32 chains of 376 flops (12,032 in all). All registers are on the chains,
+The block has 32 chains of 376 or 377 flops (12,041 in all). All registers are on the chains,
 and the SRAM macros are not. The flops have only an inverting output, so the
 data inverts at each flop, and the chain order and its inversions are those
 of the delivered netlist. Lockup latches (``scan_lockup_*``) stand where a
@@ -311,16 +313,16 @@ The specification counts each ``fakeram_256x128`` at 4 mW and each
 window each cache bank is enabled in 99.4% of cycles (92.2% of cycles
 write), and each vertex-store macro reads in every cycle and writes in
 41.6%, so the full figure applies. Budget your chip's power with this split
-(run ``late_select``, SRAM figures are estimates):
+(run ``owed_tags``, SRAM figures are estimates):
 
 =============================================== ========================
 Share of peak-load power                        Power
 =============================================== ========================
-Standard cells, passing bus excluded            38.19 mW (56.8%)
+Standard cells, passing bus excluded            38.27 mW (56.9%)
 SRAM macros, 4 x 4 mW and 3 x 2 mW              22.00 mW (32.7%)
-Passing bus (4,035 cells: registers,            7.00 mW (10.4%)
+Passing bus (4,033 cells: registers,            7.03 mW (10.4%)
 repeaters, hold buffers and their clock)
-Total                                           67.19 mW
+Total                                           67.30 mW
 =============================================== ========================
 
 The sign-off run adds the specification's figure to each macro's own
@@ -332,12 +334,12 @@ counted twice there:
 Macro                  Instances View, each       Added, each      Sign-off, all
 ====================== ========= ================ ================ ================
 ``fakeram_256x128``    4         3.07 to 3.08 mW  4.00 mW          28.29 mW
-``fakeregfile_128x64`` 3         6.08 to 6.10 mW  2.00 mW          24.26 mW
+``fakeregfile_128x64`` 3         6.08 to 6.10 mW  2.00 mW          24.27 mW
 All seven                        30.56 mW         22.00 mW         52.56 mW
 ====================== ========= ================ ================ ================
 
-With the SRAMs at 52.56 mW the sign-off total is 97.75 mW (cells 38.19 mW,
-passing bus 7.00 mW). ``make signoff-checks`` prints both splits and each
+With the SRAMs at 52.56 mW the sign-off total is 97.87 mW (cells 38.27 mW,
+passing bus 7.03 mW). ``make signoff-checks`` prints both splits and each
 macro's share, and fails when the power table lacks a macro or the parts do
 not add up to the run's total.
 
@@ -345,15 +347,15 @@ The limit is 3% per rail at 1.25 times peak-load power, which is 2.4% at peak
 load because static drop is linear in current. At the typical supply of
 0.70 V that is 16.8 mV at peak load and 21 mV at 1.25 times peak load. The
 grid is signed off on these figures, measured at the sign-off total of
-97.75 mW. That load is 30.56 mW above the specification's count, all of it
+97.87 mW. That load is 30.56 mW above the specification's count, all of it
 drawn at the seven macros, so the drops are conservative for the peak load
 that the specification defines:
 
 ========== ======================= ======================= =======================
 Rail       Limit at peak load      Drop at peak load       Drop at 1.25 times
 ========== ======================= ======================= =======================
-VDD        16.8 mV (2.4%)          14.2 mV (2.03%)         17.8 mV (2.54%)
-VSS        16.8 mV (2.4%)          14.3 mV (2.04%)         17.9 mV (2.55%)
+VDD        16.8 mV (2.4%)          14.2 mV (2.03%)         17.8 mV (2.53%)
+VSS        16.8 mV (2.4%)          14.6 mV (2.08%)         18.3 mV (2.60%)
 ========== ======================= ======================= =======================
 
 The block's drop is measured from the bump pads down. The drops of the

@@ -7,6 +7,7 @@ Commits and runs
 =========== ========= ==================================== ====================
 Release     Commit    Sign-off runs                        Layout
 =========== ========= ==================================== ====================
+1.5         see below ``owed_tags``, end to end            its own
 1.4         e0e3a5d   ``late_select``, end to end          its own
 1.3         3d7b400   ``release_1_3``, end to end          its own
 1.2.1       549747e   ``release_1_2_1``, bench of d0394d7  release 1.1's
@@ -43,7 +44,92 @@ scores are those of the sign-off runs. CI passed on clean clones of 549747e
 ``signoff/pending``; release 1.4's commit adds the records of that run and
 the documents, none of them an input of a stage or a view. CI passed on
 a clean clone of cbfa705, which names that commit, in 11 min 6 s with an
-empty home folder.
+empty home folder. Run ``owed_tags`` built commit fe3ba99 from synthesis
+to the ECO stage in 1 h 57 min and signed it off on commit 87423d7, which
+changes the bench, the documents, the checks' self-test and
+``signoff/pending``, none of them an input of a stage or a view; release
+1.5's commit adds the records of that run and the documents.
+
+Release 1.5
+-----------
+
+Release 1.5 repairs two faults of release 1.4's record of the L1 lines that
+the block is owed, in one change of the cache, laid out anew by the flow
+from a clean checkout in the frozen outline:
+
+- After a power-up with the two resets applied apart, which the integration
+  notes allow, the block could hang: the owed-line counts kept their
+  power-up values, so the block dropped its own lines as old ones or held
+  ``l1_req_valid`` at 0. The record is now cleared by the two resets
+  together and forgotten after 1,024 cycles without an answer, so a record
+  left by a random start costs time only. ``+test=reset_apart`` powers up
+  from a random start with the resets apart, in both orders.
+- A response that answered no line request lowered the count of owed
+  lines, so after a core reset one old line too few was dropped and could
+  land in a new fill of a cluster that changed in memory. The fill engine
+  now keeps the list positions of the oldest line expected and the next
+  line to request, and a response answers the oldest old line only if it
+  carries that line's address, read from the miss list and the slot tags.
+  ``+test=core_reset`` sends such a response before and after the reset.
+
+One behaviour at the ports changes. After a core reset, ``req_ready``
+stays 0 until the L1 has answered every line that it owed at the reset, or
+until 1,024 cycles pass without such an answer, so that no slot is
+allocated and no miss is listed while the tags and the list still give the
+old lines' addresses (Interface, sections *Cluster request* and *L1
+request and response*). After a power-up with the resets apart it can stay
+0 for up to 1,024 cycles. The count of up to 1,023 owed lines is gone: the
+block owes at most 256.
+
+The first layouts of the repair kept a 400-bit history of the misses'
+clusters. Its cells made the die 2.1% larger than the frozen outline at
+47% starting utilization (run ``owed_record``), against the die-area goal.
+Without it the netlist starts at 47.1% in the frozen outline, which the
+floorplan now keeps (``CORE_SIZE`` in ``flow/config.mk``). The clock tree's
+leaf step pads early leaves on their routed equivalent, and the ECO
+stage's slew swap reads driver outputs too; both came from the earlier
+layouts of the repair (run records *Run owed_record_wide* and *Run
+owed_record*).
+
+Run ``owed_tags`` built it from a clean checkout with an empty ``build/``:
+``make signoff SIGNOFF_ARGS=--record RUN=owed_tags`` ends ``SIGNOFF
+PASS``, ``SIGNOFF CHECKS PASS`` and ``CHECK VIEWS PASS``, and ``signoff run
+signoff/hendaye_tcd.toml --release`` on the same build ends ``SIGNOFF
+PASS`` (run record *Run owed_tags*). The README names the commit of the
+release.
+
+=========================================== ===============================
+Figure                                      Release 1.5 (release 1.4)
+=========================================== ===============================
+``clk`` skew, ``func``, SS / TT / FF        36.4 / 33.3 / 35.8 ps (40.1 /
+                                            36.4 / 39.2)
+``scan_clk`` skew, ``shift``, SS / TT / FF  36.4 / 33.3 / 35.8 ps (40.1 /
+                                            36.4 / 39.2)
+``clk`` insertion at SS, min to max (mean)  374.0 to 410.4 (393.7) ps
+                                            (374.1 to 414.2, 394.0)
+``aclk`` mean against ``clk`` at SS         20.4 ps before (18.9 before)
+Hold buffers, area                          2,386, 237.7 um2 (2,346,
+                                            235.1 um2)
+Placed cells                                72,866 (71,815)
+Scan flops, timed endpoints in sign-off     12,041, 63,715 (12,032,
+                                            63,668)
+Clock network power at peak load            13.89 mW (13.76)
+Peak-load power, SRAMs as specified         67.30 mW (67.19)
+Peak-load power as signed off               97.87 mW (97.75)
+Setup slack, SS / TT / FF (``func``)        +20.5 / +141.0 / +194.6 ps
+                                            (+24.1 / +134.9 / +188.9)
+Hold slack, worst (FF, both modes)          +4.4 ps (+4.1)
+Shift setup at SS                           +2,193 ps (+2,206)
+Port registers against their mean (SS)      18.7 ps (18.7), limit 45.5 ps
+Clock-pin slew, SS / TT                     48.6 / 38.9 ps (48.4 / 38.7),
+                                            limit 60 ps at TT
+Static IR drop at peak, VDD / VSS           2.03% / 2.08% (2.03% / 2.04%)
+Starting utilization, die                   47.1%, 33,259 um2 (46.8%,
+                                            33,259 um2)
+SLVT cells                                  858 (749)
+Mutants, default draw                       28 of 30, 19 of 20 (27 of 30,
+                                            19 of 20)
+=========================================== ===============================
 
 Release 1.4
 -----------
@@ -368,21 +454,30 @@ Known limits
   power-up value. Apply both resets together at power-up, and reset the L1
   with them. A response that answers no line request also lowers that
   count, so after a core reset one line owed from before it can land in a
-  new fill of a cluster that changed in memory. The repair on main is not
-  yet laid out and signed off (README, section *What is open*).
+  new fill of a cluster that changed in memory. Release 1.5 repairs both.
+- From release 1.5 the block forgets the lines owed at a core reset when
+  1,024 cycles pass without an answer to one of them, so the L1 must
+  answer them with no such gap, and ``req_ready`` stays 0 after a core
+  reset until they are answered (Interface, section *L1 request and
+  response*).
 - One decode lane gives the block one triangle per cycle. A second lane is a
   change of ``LANES`` and a new layout.
 - The SRAMs are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``, with
   a typical Liberty view only. Their timing at SS and FF carries a 10% derate,
   and their power is the specification's count (the sign-off total adds it
   to the views' own figure). Every figure that rests on them is an estimate.
+- A kit flop clocked ahead of the block's tree does not meet hold at the
+  scan inputs in ``shift`` (4.6 ps short at SS in the views' check wrapper
+  of release 1.5). Clock the scan inputs' drivers at the block's insertion
+  delay or add delay there (*Integration notes*, section *Port budgets*).
 - The timing models are characterized with ideal inputs and no output load,
   and their clock-to-output arcs carry no derate (*Integration notes*,
   section *Views*).
 - The power grid is signed off for the bump plan of *Integration notes*,
   section *Power grid*, and one placement of the block on it.
 - The mutants' control score moves between sign-off runs: 18 and 19 of 20
-  (bar 14) on release 1.3's RTL, 19 of 20 in both runs of release 1.4. Sign-off's default draw holds a different control list in
+  (bar 14) on release 1.3's RTL, 19 of 20 in both runs of release 1.4 and
+  of release 1.5. Sign-off's default draw holds a different control list in
   different runs of the same sources, and one of them holds a counter bit
   that only 2^28 events reach. The bench repeats exactly.
 - Detailed routing runs on 4 threads, because on 7 it outgrew the build

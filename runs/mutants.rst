@@ -207,3 +207,17 @@ beside it: the count is at most 2 with the mutant and without it, and 3
 with this cycle's accept, while with one lane at least 5 of
 16 slots stay free (*Interface*, section *Cluster request*), so the slot
 term never lowers ``req_ready`` either way, as for the former default 9.
+
+Run owed_tags
+-------------
+
+Commit fe3ba99 changed the fill engine and the cluster cache again, so the
+default draw holds another list. In both sign-off runs of ``owed_tags``
+(``--record`` and ``--release``) it caught 28 of 30 mutants over all
+modules and 19 of 20 in control. The survivors are the expressions traced
+above: number 20 is the former default 19 (``~code_error`` stuck at 1 in
+``triangle_valid``), 27 the former default 27 (header bit 123 in the
+anchor select) and 97 the former default 97 (``fetch_slot`` loaded in the
+idle state). A run of ``--only lock,design,bench,mutants,coverage`` on
+commit c3fc6fd drew the bit-28 carry of ``L1_ERRORS`` (number 109) as well
+and scored 18 of 20 in control.

@@ -78,3 +78,6 @@ owed_record_wide,eco,20.8,0.0,2.1,,0,,74964
 owed_record,global_route,9.8,0.0,1.6,0,,,74303
 owed_record,eco,18.6,0.0,2.6,,0,,74317
 owed_record,signoff,18.6,,2.6,,0,10642,74317
+owed_tags,global_route,9.8,0.0,10.1,0,,,72865
+owed_tags,eco,20.5,0.0,4.4,,0,,72866
+owed_tags,signoff,20.5,,4.4,,0,10379,72866

@@ -11,44 +11,45 @@ ASAP7 at 1.1 GHz as the level `hendaye_tcd`, with one decode lane
 
 ![Routed layout by unit](runs/layout_units.png)
 
-The routed layout of release 1.4 (run `late_select`), coloured by unit
+The routed layout of release 1.5 (run `owed_tags`), coloured by unit
 (`make pictures`, `scripts/unit_picture.py`). Registers take their unit from their names and
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.4 is commit e0e3a5d.** It repairs two faults of release
-1.3. L1 lines that were in flight across a core reset are now dropped
-whatever their address, so that a new fill of a cluster that changed in
-memory no longer takes the old lines (Interface, section *L1 request and
-response*). And the `shift` constraints leave `scan_en` free, so that
-sign-off times the registers behind the clock gates, which holding it at 1
-had left without a clock in that mode. The block was laid out anew by the
-flow, not changed by an ECO or a metal change of release 1.3's layout, so
+**Release 1.5** repairs two faults of release 1.4's
+record of the L1 lines owed across a core reset. After a power-up with
+the two resets apart, which the integration notes allow, release 1.4 could
+hang, and a response that answered no line request could let an old line
+into a new fill of a cluster that changed in memory. The fill engine now
+keeps the list positions of the lines owed at a core reset and reads
+their addresses from the miss list and the slot tags, the record is
+cleared by the two resets together and forgotten after 1,024 cycles
+without an answer, and `req_ready` stays 0 after a core reset until the
+old lines are answered (Interface, sections *Cluster request* and *L1
+request and response*). The block keeps release 1.4's outline, pins,
+macro placement and grid, and the floorplan now holds the frozen core,
+in which the repaired netlist starts at 47.1%. It was laid out anew by the
+flow, not changed by an ECO or a metal change of release 1.4's layout, so
 no ECO script or patch of an older layout is needed or kept. Two earlier
-layouts of the repair missed setup at SS by 0.4 and 0.9 ps on input paths
-(runs `release_1_4` and `owed_select`); commit 30c7e88 keeps the late
-selects of the request queue and the fill engine apart from the logic
-before them through synthesis, proved equivalent, and commit bb5a449
-repairs setup to a 10 ps margin before routing (`runs/release.rst`,
-sections *Run repair_margin* and *Run late_select*).
+layouts of the repair kept a 400-bit history of the misses and missed the
+die-area goal or the clock skew (runs `owed_record` and
+`owed_record_wide`, `runs/release.rst`).
 
-Run `late_select` built commit 30c7e88 from a clean checkout with an
-empty `build/` (`make eco`). Its first `make signoff` failed only on the
-row of `signoff/pending`, under which nothing failed any more. On commit
-362b654, which empties that file and changes no input of a stage or a
-view, `make signoff SIGNOFF_ARGS=--record RUN=late_select` and, beside
-it on the same build, `signoff run --release` both end `SIGNOFF PASS`,
-with the sign-off limits compared, and `make signoff-checks` and `make
-check-views` pass on the same layout. Every target below is met, and
-`signoff/pending` was empty at that sign-off.
+Run `owed_tags` built commit fe3ba99 from a clean clone with an empty
+`build/` (`make eco`). On commit 87423d7, which changes only the bench,
+the documents, the checks' self-test and `signoff/pending` since, `make signoff
+SIGNOFF_ARGS=--record RUN=owed_tags` and, beside it on the same build,
+`signoff run --release` both end `SIGNOFF PASS`, with the sign-off limits
+compared, and `make signoff-checks` and `make check-views` pass on the
+same layout. Every target below is met, and `signoff/pending` is empty.
 `doc/release.rst` gives every release, its commit, its runs and its known
 limits.
 
 ## Targets and results
 
-Figures come from run `late_select`, the end-to-end sign-off of release
-1.4 from a clean checkout with an empty `build/` (`runs/release.rst`,
-section *Run late_select*), unless a row names another run. Figures that
+Figures come from run `owed_tags`, the end-to-end sign-off of release
+1.5 from a clean checkout with an empty `build/` (`runs/release.rst`,
+section *Run owed_tags*), unless a row names another run. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
 The targets set for release 1.3, on the final layout, by the project's own
@@ -56,21 +57,21 @@ reports (`make reports`, `make clock-power`, `make signoff-checks`). Skew is
 the spread of the rising-edge arrival over every register and SRAM clock
 pin of the clock, at SS unless a corner is named.
 
-| Target | Limit | Release 1.3 (`release_1_3`) | Release 1.4 (`late_select`) |
+| Target | Limit | Release 1.4 (`late_select`) | Release 1.5 (`owed_tags`) |
 |---|---|---|---|
-| `clk` skew, `func`, SS (TT, FF) | at most 45.5 ps | 38.3 ps (38.4, 39.0) | 40.1 ps (36.4, 39.2) |
-| `scan_clk` skew, `shift`, SS (TT, FF) | at most 45.5 ps | 38.3 ps (38.4, 39.0) | 40.1 ps (36.4, 39.2) |
-| `clk` insertion at SS, min to max (mean) | reported | 376.2 to 414.6 (392.9) ps | 374.1 to 414.2 (394.0) ps |
-| `scan_clk` insertion at SS, min to max (mean) | reported | 401.9 to 440.3 (418.6) ps | 408.6 to 448.6 (428.5) ps |
-| `aclk` mean against `clk` at SS | within 30 ps | 19.5 ps before | 18.9 ps before |
-| Hold buffers, area | at most 2,787 | 2,215, 222.0 um2 | 2,346, 235.1 um2 |
-| Clock network power at peak load | reported | 14.11 mW | 13.76 mW |
-| Peak-load power, SRAMs as specified | at most 68.02 mW | 67.31 mW | 67.19 mW |
-| Placed cells | fewer than 74,747 | 71,502 | 71,815 |
-| Setup at SS | +16.5 ps or better | +20.4 ps | +24.1 ps |
-| Hold, every corner, both modes | met | +2.5 ps worst (FF) | +4.1 ps worst (FF) |
-| Port registers against their mean | within 45.5 ps | 18.4 ps | 18.7 ps |
-| Clock-pin slew at TT (SS) | at most 60 ps | 39.6 (49.3) ps | 38.7 (48.4) ps |
+| `clk` skew, `func`, SS (TT, FF) | at most 45.5 ps | 40.1 ps (36.4, 39.2) | 36.4 ps (33.3, 35.8) |
+| `scan_clk` skew, `shift`, SS (TT, FF) | at most 45.5 ps | 40.1 ps (36.4, 39.2) | 36.4 ps (33.3, 35.8) |
+| `clk` insertion at SS, min to max (mean) | reported | 374.1 to 414.2 (394.0) ps | 374.0 to 410.4 (393.7) ps |
+| `scan_clk` insertion at SS, min to max (mean) | reported | 408.6 to 448.6 (428.5) ps | 420.0 to 456.4 (439.7) ps |
+| `aclk` mean against `clk` at SS | within 30 ps | 18.9 ps before | 20.4 ps before |
+| Hold buffers, area | at most 2,787 | 2,346, 235.1 um2 | 2,386, 237.7 um2 |
+| Clock network power at peak load | reported | 13.76 mW | 13.89 mW |
+| Peak-load power, SRAMs as specified | at most 68.02 mW | 67.19 mW | 67.30 mW |
+| Placed cells | fewer than 74,747 | 71,815 | 72,866 |
+| Setup at SS | +16.5 ps or better | +24.1 ps | +20.5 ps |
+| Hold, every corner, both modes | met | +4.1 ps worst (FF) | +4.4 ps worst (FF) |
+| Port registers against their mean | within 45.5 ps | 18.7 ps | 18.7 ps |
+| Clock-pin slew at TT (SS) | at most 60 ps | 38.7 (48.4) ps | 38.9 (48.6) ps |
 | Grid, outline, macros, die | as released | 215.352 x 154.440 um | the same outline, pins, macros and grid; a new placement |
 
 Release 1.1's figures, from which the limits were set, and the causes
@@ -78,8 +79,8 @@ behind release 1.3's are in `doc/release.rst` and
 `runs/clock_recovery.rst`. The flow's clock report and `make
 check-clock-insertion` count each register at its active edge: four lockup
 latches open on the falling edge of `clk`, and read that way the `clk`
-registers lie at 375.4 to 415.4 ps at SS, with `aclk` 19.0 ps ahead.
-Sign-off's own `clock_skew_ns` reads 40.0 ps.
+registers lie at 375.0 to 415.4 ps at SS, with `aclk` 20.4 ps ahead.
+Sign-off's own `clock_skew_ns` reads 40.5 ps.
 
 The specification's targets:
 
@@ -87,26 +88,26 @@ The specification's targets:
 |---|---|---|---|
 | Sustained throughput per lane | 124 to 130 cycles per cluster | 124 | bench `+test=workload` |
 | Peak-load window | at least 150 cycles | 155 cycles (6179.8 to 6319.9 ns) | bench `+test=workload` |
-| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +24.1, +134.9, +188.9 ps | `late_select` |
-| Hold at SS, TT, FF, both modes | slack 0 | +4.1 ps worst (FF) | `late_select` |
-| Shift mode at 200 MHz | closed | setup +2,206 ps, hold +4.1 ps, every scan flop timed | `late_select` |
-| Clock-pin slew at TT | at most 60 ps | 38.7 ps (48.4 ps at SS) | `late_select` |
-| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 18.7 ps | `late_select` |
-| aclk against clk insertion at SS | within 30 ps | aclk 19.0 ps ahead | `late_select` (`make check-clock-insertion`) |
-| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.54%), VSS 2.04% (2.55%), at the signed-off 97.75 mW | `late_select` |
-| Peak-load power, SRAMs as the specification counts them | reported | 67.19 mW: cells 38.19, SRAMs 22.00 (4 x 4 mW and 3 x 2 mW, each accessed in every cycle), passing bus 7.00 | `late_select` |
-| Peak-load power as signed off | reported | 97.75 mW: the SRAMs at 52.56, their views' 30.56 mW plus the specification's 22.00 | `late_select` |
-| Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 314.1 ps at SS (a hold buffer's output) | `late_select` |
-| DRC, LVS, routing | clean | clean, clean, 0 router violations | `late_select` |
-| Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,850 of 38,851 compare points and rests one (`u_decoder.buffer_line[0]`) on 20,000 random cycles; gate simulation passes | `late_select` |
-| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2 | `late_select` |
-| Starting utilization, aspect | 47%, 1.4 | 46.8%, 1.400 | `late_select` (`make check-floorplan-final`) |
-| SLVT share | at most 25% of cells | 1.0% (749 of 71,815) | `late_select` (`make check-floorplan-final`) |
-| Scan | 32 chains | 32 chains of 376 flops (12,032), every chain shifted | `late_select` (`make check-scan`) |
-| Placed cells | about 65,000 after synthesis plus about 15% | 71,815 (64,903 after synthesis, 2,346 hold buffers) | `late_select` |
-| Hand-off views | built and checked | every view; models within 2.0 ps of the flat block | `late_select` (`make check-views`) |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `late_select` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in both sign-off runs; survivors 10, 20, 28 and 98, each traced | `late_select` (`runs/mutants.rst`) |
+| Setup at SS, TT, FF, routed, 1.1 GHz | slack 0 | +20.5, +141.0, +194.6 ps | `owed_tags` |
+| Hold at SS, TT, FF, both modes | slack 0 | +4.4 ps worst (FF) | `owed_tags` |
+| Shift mode at 200 MHz | closed | setup +2,193 ps, hold +4.4 ps, every scan flop timed | `owed_tags` |
+| Clock-pin slew at TT | at most 60 ps | 38.9 ps (48.6 ps at SS) | `owed_tags` |
+| Port registers against their mean arrival | within 5% of the period (45.5 ps) | 18.7 ps | `owed_tags` |
+| aclk against clk insertion at SS | within 30 ps | aclk 20.4 ps ahead | `owed_tags` (`make check-clock-insertion`) |
+| Static IR drop per rail at peak (1.25 x peak) | 2.4% (3%) | VDD 2.03% (2.53%), VSS 2.08% (2.60%), at the signed-off 97.87 mW | `owed_tags` |
+| Peak-load power, SRAMs as the specification counts them | reported | 67.30 mW: cells 38.27, SRAMs 22.00 (4 x 4 mW and 3 x 2 mW, each accessed in every cycle), passing bus 7.03 | `owed_tags` |
+| Peak-load power as signed off | reported | 97.87 mW: the SRAMs at 52.56, their views' 30.56 mW plus the specification's 22.00 | `owed_tags` |
+| Data slew and capacitance, both modes | Liberty's limits (320 ps) | 0 pins over; worst slew 313.3 ps at SS | `owed_tags` |
+| DRC, LVS, routing | clean | clean, clean, 0 router violations | `owed_tags` |
+| Equivalence, RTL comparison, gate simulation | proved, passing | equivalence proved; the RTL comparison proves 38,877 of 38,878 compare points and rests one (`u_decoder.buffer_line[0]`) on 20,000 random cycles; gate simulation passes | `owed_tags` |
+| Die area | 33,259 um2 within 1% | 215.352 x 154.440 um, 33,259 um2, the frozen outline | `owed_tags` |
+| Starting utilization, aspect | 47%, 1.4 | 47.1%, 1.400 | `owed_tags` (`make check-floorplan-final`) |
+| SLVT share | at most 25% of cells | 1.2% (858 of 72,866) | `owed_tags` (`make check-floorplan-final`) |
+| Scan | 32 chains | 32 chains of 376 to 377 flops (12,041), every chain shifted | `owed_tags` (`make check-scan`) |
+| Placed cells | about 65,000 after synthesis plus about 15% | 72,866 (65,946 after synthesis, 2,386 hold buffers) | `owed_tags` |
+| Hand-off views | built and checked | every view; models within 2.0 ps of the flat block | `owed_tags` (`make check-views`) |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | `owed_tags` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in both sign-off runs; survivors 20, 27 and 97, each traced | `owed_tags` (`runs/mutants.rst`) |
 
 This is one level, so there is no flat timing across a hierarchy to run.
 
@@ -116,8 +117,8 @@ This is one level, so there is no flat timing across a hierarchy to run.
   `tests/cases/`), with the latencies at the ports and both review rounds
   in the review table (DR-1 to DR-19).
 - RTL of every unit at full size (`rtl/`), one lane, frozen at commit 6002aa4
-  for release 1.3 and changed for the repairs above up to commit 30c7e88,
-  and on main since for the owed-line record (section *What is open*).
+  for release 1.3 and changed for the repairs of release 1.4 up to commit
+  30c7e88 and of release 1.5 up to commit fe3ba99.
 - Self-checking testbench of twelve runs (`tb/`); coverage and mutants pass.
 - Constraints for the `func` and `shift` modes (`constraints/`).
 - Flow from synthesis to GDS (`Makefile`, `flow/`), from a clean checkout:
@@ -127,9 +128,11 @@ This is one level, so there is no flat timing across a hierarchy to run.
   tree stage and global route, hold repaired to zero at the tree stage and
   to 10 ps on the global route in both modes, the M7 to M9 grid fed at the
   bumps with two-column via stacks, detailed route, fill, and an ECO stage
-  that swaps thresholds and repairs what is left with routed buffers.
+  that swaps thresholds and repairs what is left with routed buffers. The
+  floorplan holds the frozen core and stops when the netlist starts more
+  than half a point from 47% in it (`CORE_SIZE` in `flow/config.mk`).
 - Sign-off of the routed layout in both modes (`SIGNOFF PASS` in
-  `signoff run --record` and `--release`, run `late_select`), with the
+  `signoff run --record` and `--release`, run `owed_tags`), with the
   project's own checks (`make signoff-checks`), the views' checks and both
   self-tests (`make checks-selftest`, `make views-selftest`) passing on the
   same layout.
@@ -138,9 +141,10 @@ This is one level, so there is no flat timing across a hierarchy to run.
   on 4), 2 h 0 min for release 1.0 (`release_clean`) and 1 h 58 min for
   release 1.1 (`release11_clean`), both on a machine shared by the two runs,
   2 h 16 min for release 1.3 (`release_1_3`), whose ECO stage took
-  23 min, and 1 h 37 min to the ECO stage for release 1.4 (`late_select`),
-  whose detailed route took 46 min and ECO stage 19 min
-  (`runs/release.rst`).
+  23 min, 1 h 37 min to the ECO stage for release 1.4 (`late_select`),
+  whose detailed route took 46 min and ECO stage 19 min, and 1 h 57 min
+  for release 1.5 (`owed_tags`), whose detailed route took 54 min and ECO
+  stage 20 min (`runs/release.rst`).
 - The gap between the flow's setup and sign-off's (10 to 13.5 ps in the
   runs of release 1.0): the ECO stage picked the register that places the
   input budgets before reading the SPEF. It now reads the SPEF first, and
@@ -150,20 +154,21 @@ This is one level, so there is no flat timing across a hierarchy to run.
   rebuilt release 1.1's databases byte for byte.
 - The clock-pin slew: 46.2 ps at TT against 60 in release 1.1, with the
   cause in `runs/closure.rst` (two 25 fF SRAM clock pins on one leaf),
-  39.6 ps in release 1.3 and 38.7 ps in release 1.4.
+  39.6 ps in release 1.3, 38.7 ps in release 1.4 and 38.9 ps in release
+  1.5.
 - The hold repair and the placed count of release 1.0: 5,574 hold buffers
   against 16,686, and 74,747 placed cells against 85,890, by path group
   and by stage in `runs/closure.rst`. `runs/hold_groups.csv` and
-  `runs/cells.csv` now hold release 1.4's (2,346 and 71,815, run
-  `late_select`).
+  `runs/cells.csv` now hold release 1.5's (2,386 and 72,866, run
+  `owed_tags`).
 - The hand-off views (`make views`: GDS, LEF, Verilog with and without
   supplies, SPEF, SDC per mode and corner, Liberty per mode and corner with
   early and late arcs), their checks (`make check-views`) and each check on
   a bad input (`make views-selftest`), listed in `runs/release_manifest.csv`.
 - The integration notes (`doc/integration.rst`) with every figure measured,
   and the release notes (`doc/release.rst`).
-- The peak-load power split as the specification counts the SRAMs (67.19
-  mW in `late_select`, 67.31 mW in `release_1_3`; SRAMs 22.00), with each macro's view and added share and the access
+- The peak-load power split as the specification counts the SRAMs (67.30
+  mW in `owed_tags`, 67.19 mW in `late_select`; SRAMs 22.00), with each macro's view and added share and the access
   rates of the peak window printed by `make signoff-checks`, which fails
   when the power table lacks a macro or the parts do not add up.
 - Every survivor of the default draw and of a second draw (`--seed 2`)
@@ -190,19 +195,26 @@ This is one level, so there is no flat timing across a hierarchy to run.
   met (`runs/clock_recovery.rst`). The skew at SS fell from 84.1 to 38.3 ps
   (`clk`) and from 99.4 to 38.3 ps (`scan_clk`), the hold buffers from
   5,574 to 2,215 and the placed cells from 74,747 to 71,502.
-
-- L1 lines owed across a core reset: the fill engine keeps the addresses of
-  the lines that the L1 owes, drops the answers to the lines owed at a core
-  reset and requests no line until they are answered, or until 1,024 cycles
-  pass without an answer; a response that answers no request leaves the
-  record as it is. `+test=core_reset` checks ten clusters changed and
+- L1 lines owed across a core reset (release 1.5): the fill engine keeps
+  the list positions of the lines that the L1 owes and reads their
+  addresses from the miss list and the slot tags, drops the answers to the
+  lines owed at a core reset, and holds `req_ready` at 0 and requests no
+  line until they are answered, or until 1,024 cycles pass without an
+  answer. A response that answers no request leaves the record as it is,
+  and the two resets together clear it. `+test=core_reset` checks ten clusters changed and
   requested again across a reset, with and without an L1 error on an old
   line, an unrequested response before and after the reset, the wait after
   the reset and the 1,024-cycle timeout (`+test=reset_inflight` runs these
   alone). `+test=reset_apart` powers up from a random start with the two
   resets apart, in both orders, and requests six clusters three times
   each; its six runs of the bench each go on to one of the other tests
-  (`+then=`). These fail on release 1.4's RTL.
+  (`+then=`). These fail on release 1.4's RTL. The bench checks the rule
+  for `req_ready` in every cycle after a core reset.
+- The outline of release 1.5: without the 400-bit miss history of the
+  first layouts of the repair, the netlist starts at 47.1% in the frozen
+  outline, and the die-area goal that run `owed_record` missed (33,962
+  um2) is met at 33,259 um2 (`runs/release.rst`, section *Run
+  owed_tags*).
 - The `shift` constraints leave `scan_en` free, and sign-off's shift
   session times the scan input of all 12,032 scan flops (run
   `late_select`: 63,668 timed endpoints against release 1.3's 51,540, and
@@ -219,33 +231,14 @@ This is one level, so there is no flat timing across a hierarchy to run.
   equivalent), and the repairs before routing keep a 10 ps margin (commit
   bb5a449). Run `late_select` meets setup at SS by +24.1 ps, against
   -0.9 ps in `owed_select` (`runs/release.rst`).
-- Release 1.4's layout, views, manifest, picture, reports and integration
-  notes, all from run `late_select`.
+- Release 1.5's layout, views, manifest, picture, reports and integration
+  notes, all from run `owed_tags`.
 - The interface and specification state the counters' edges, the idle
   output cycles after short clusters, `CONTROL`'s unnamed bits, the AXI
   slave's ready after a response, and which lines force an L1 error beat.
 
 ## What is open
 
-- Main carries a repair of release 1.4's record of the L1 lines owed across
-  a core reset (commits c8ab202 to 41858d4: the fill engine, the bench, the
-  interface, the clock tree's leaf step and the ECO stage's slew swap). A
-  power-up with the two resets apart could hang release 1.4, and a response
-  that answered no request could let an old line into a new fill. No
-  layout of the repair is signed off: the layout, views and figures in this
-  README are release 1.4's, of commit 30c7e88. Run `owed_record` (commit
-  ba91f70) meets setup (+18.6 ps at SS), hold, IR drop, DRC, LVS and the
-  `clk` skew at SS (44.1 ps), with 74,317 placed cells, but its sign-off
-  failed two items: one hold buffer's output slew (335.1 ps against 320,
-  mended in the ECO stage by commit 41858d4) and the die-area goal (33,962
-  um2 against at most 33,600), because the floorplan sizes the core from
-  the larger netlist at 47% utilization. Keeping the frozen outline would
-  start at 47.7% utilization. The die area stands in `signoff/pending`.
-  The layout must be built again once that is settled (`runs/release.rst`, sections *Run history_load*, *Run
-  owed_record_wide* and *Run owed_record*). In `owed_record` the `clk`
-  skew read 45.1 ps at TT and 46.0 ps at FF (the bar is at SS), and
-  sign-off's `clock_skew_ns`, which counts two lockup latches at their
-  falling-edge arrival, 50.4 ps.
 - The repaired block forgets the lines owed at a core reset when 1,024
   cycles pass without an answer to one of them, so an L1 that answers them
   more slowly could let an old line into a later fill (Interface, section
@@ -254,21 +247,22 @@ This is one level, so there is no flat timing across a hierarchy to run.
 - The flow reads input paths about 1 ps better than sign-off (+0.4 against
   -0.9 ps in `owed_select`), and its routed repair in the ECO stage works
   only below 0 ps, so a routed layout with less setup margin than
-  `late_select`'s could pass the flow and miss sign-off. Release 1.4 has
-  +24.1 ps, and the routed repair was not changed.
+  `late_select`'s could pass the flow and miss sign-off. Release 1.5 has
+  +20.5 ps, and the routed repair was not changed.
 - The registers behind the request and L1 inputs sit on the ungated
   register tree, earlier than the mean `clk` arrival that the input
-  budgets count from (28 to 39 ps in `owed_select`); release 1.4 meets
+  budgets count from (28 to 39 ps in `owed_select`); release 1.5 meets
   setup with the shorter logic, and the tree was not changed.
 - The write path into the cache SRAMs holds a third of the hold buffers
-  (758 of 2,346), and the hold report leaves 320 of them on no functional
-  path, since its search stops at eight paths to an endpoint.
-- The ECO stage took 19 min in `late_select`, against 4 in release 1.1,
-  most of it in the incremental route of its shift hold repair (one
-  buffer).
+  (835 of 2,386 in `owed_tags`), and the hold report leaves 331 of them on
+  no functional path, since its search stops at eight paths to an
+  endpoint.
+- The ECO stage took 20 min in `owed_tags` (19 in `late_select`), against
+  4 in release 1.1, most of it in the incremental route of its routed
+  repair (one hold buffer).
 - The mutants' control score moves between sign-off runs (18 or 19 of 20
-  on release 1.3's RTL, 19 of 20 in both runs of `late_select`; the bar is
-  14) because sign-off's default draw holds a different control
+  on release 1.3's RTL, 19 of 20 in both runs of `late_select` and of
+  `owed_tags`, 18 of 20 in a bench run on commit c3fc6fd; the bar is 14) because sign-off's default draw holds a different control
   list in different runs of the same sources; the bench repeats exactly
   (`runs/mutants.rst`, section *Control score*). The draw is the
   command's own, and no project check stands in for it.
@@ -277,6 +271,14 @@ This is one level, so there is no flat timing across a hierarchy to run.
   `L1_ERRORS` needs 2^28 events. The control mutant on `request_open`
   (drawn in some runs) would need a bound in the interface on when a slot
   with an L1 error loses its last pin.
+- In the views' check wrapper, where a bare `DFFHQNx1` clocked through
+  one `BUFx2` from the clock pin drives each input, the scan inputs miss
+  hold by 4.6 ps at SS in `shift`, and the AXI inputs hold by only 0.3 ps
+  at FF in `func` (run `owed_tags`; `late_select` read +1.9 and +6.3 ps).
+  Sign-off with the constraints' input drivers passes. The integration
+  notes ask for the scan inputs' drivers to be clocked at the block's
+  insertion delay or given 5 ps of delay; the block's own input paths were
+  not given more hold margin.
 - One lane gives one triangle per cycle for the block, where the
   requirements describe two with the planned two lanes.
 - The SRAMs have typical-only views (10% derate), so every SRAM figure is
@@ -313,17 +315,12 @@ Every stage runs on 7 threads, and detailed routing on 4 (`NUM_CORES`,
 exactly. `build/` may be a link to a scratch folder; every result is rebuilt
 from the committed files.
 
-The figures above come from run `late_select`, the layout of release 1.4:
-a clean checkout of commit 30c7e88 built to the ECO stage, signed off on
-commit 362b654, which only empties `signoff/pending`; the release commit
-e0e3a5d adds the records of that run and the documents, none of them an
-input of a stage or a view. Main's RTL has changed since (commits c8ab202
-and 9475966, the owed-line record), and so have the leaf step of the clock
-tree (commit ba91f70) and the ECO stage's slew swap (commit 41858d4), so
-`make eco` on main builds a new layout, whose last run (`owed_record`) is
-not signed off (section *What is open*). CI passed on a clean clone of
-669adb2 in 11 min 33 s with an empty home folder (bench 17 of 17, mutants
-27 of 30 and 18 of 20 in control); those bench, coverage and mutant
-figures are main's.
+The figures above come from run `owed_tags`, the layout of release 1.5:
+a clean checkout of commit fe3ba99 built to the ECO stage, signed off on
+commit 87423d7, which changes the bench, the documents, the checks'
+self-test and `signoff/pending` and no input of a stage or a view; the
+release commit adds the records of that run and the documents. CI passed
+on a clean clone of c3fc6fd in 13 min 37 s with an empty home folder, on
+a machine shared with this run's detailed route.
 `doc/release.rst` (section *Commits and runs*) lists the commit and the
 runs of every release.
