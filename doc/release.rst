@@ -7,7 +7,7 @@ Commits and runs
 =========== ========= ==================================== ====================
 Release     Commit    Sign-off runs                        Layout
 =========== ========= ==================================== ====================
-1.5         see below ``owed_tags``, end to end            its own
+1.5         40e3317   ``owed_tags``, end to end            its own
 1.4         e0e3a5d   ``late_select``, end to end          its own
 1.3         3d7b400   ``release_1_3``, end to end          its own
 1.2.1       549747e   ``release_1_2_1``, bench of d0394d7  release 1.1's
@@ -48,7 +48,9 @@ empty home folder. Run ``owed_tags`` built commit fe3ba99 from synthesis
 to the ECO stage in 1 h 57 min and signed it off on commit 87423d7, which
 changes the bench, the documents, the checks' self-test and
 ``signoff/pending``, none of them an input of a stage or a view; release
-1.5's commit adds the records of that run and the documents.
+1.5's commit 40e3317 adds the records of that run and the documents. CI
+passed on a clean clone of 40e3317 in 11 min 26 s with an empty home
+folder.
 
 Release 1.5
 -----------
@@ -60,9 +62,9 @@ from a clean checkout in the frozen outline:
 - After a power-up with the two resets applied apart, which the integration
   notes allow, the block could hang: the owed-line counts kept their
   power-up values, so the block dropped its own lines as old ones or held
-  ``l1_req_valid`` at 0. The record is now cleared by the two resets
-  together and forgotten after 1,024 cycles without an answer, so a record
-  left by a random start costs time only. ``+test=reset_apart`` powers up
+  ``l1_req_valid`` at 0. The record is still cleared by the two resets
+  together, and it is now forgotten after 1,024 cycles without an answer,
+  so a record left by a random start costs time only. ``+test=reset_apart`` powers up
   from a random start with the resets apart, in both orders.
 - A response that answered no line request lowered the count of owed
   lines, so after a core reset one old line too few was dropped and could

@@ -16,7 +16,7 @@ The routed layout of release 1.5 (run `owed_tags`), coloured by unit
 the flattened logic from the cells it drives, so unit borders are
 approximate. The larger picture is `runs/layout_units_large.png`.
 
-**Release 1.5** repairs two faults of release 1.4's
+**Release 1.5 is commit 40e3317.** It repairs two faults of release 1.4's
 record of the L1 lines owed across a core reset. After a power-up with
 the two resets apart, which the integration notes allow, release 1.4 could
 hang, and a response that answered no line request could let an old line
@@ -319,8 +319,9 @@ The figures above come from run `owed_tags`, the layout of release 1.5:
 a clean checkout of commit fe3ba99 built to the ECO stage, signed off on
 commit 87423d7, which changes the bench, the documents, the checks'
 self-test and `signoff/pending` and no input of a stage or a view; the
-release commit adds the records of that run and the documents. CI passed
-on a clean clone of c3fc6fd in 13 min 37 s with an empty home folder, on
-a machine shared with this run's detailed route.
+release commit 40e3317 adds the records of that run and the documents,
+none of them an input of a stage or a view. CI passed on a clean clone of
+40e3317 in 11 min 26 s with an empty home folder (bench 17 of 17, mutants
+28 of 30 and 19 of 20 in control).
 `doc/release.rst` (section *Commits and runs*) lists the commit and the
 runs of every release.
